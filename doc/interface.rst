@@ -29,8 +29,8 @@ Ports
      - fabric clock ``fabric_clk``, 50 MHz, asynchronous to ``clk``
    * - ``hresetn``
      - in
-     - async
-     - fabric reset, active low
+     - ``hclk``
+     - fabric reset, active low; asserts asynchronously and is released synchronously to ``hclk``
    * - ``s_axis_tdata[63:0]``
      - in
      - ``clk``
@@ -179,7 +179,10 @@ Flow control
 The segment memories hold two pings. ``s_axis_tready`` is high whenever a ping-pong half is free or the ping
 being received has a half. It is low while the core is in reset, until its reset synchronizer has released, and
 while both halves hold pings that wait for the walker. A ping's half is freed once the last sample read of its
-walk has been made. Pings that arrive during a readout, or while ``RUN`` is 0, are received and held until the
+walk has been made. Sample reads are made at one stage of the walk pipeline, after the range and its square
+root, and the half is freed in the cycle after the ping's last read, so a sample written into the half for a
+later ping is never read for an earlier one, however late in the walk the earlier ping's lowest range bins are
+read. Pings that arrive during a readout, or while ``RUN`` is 0, are received and held until the
 walker takes them.
 
 Backprojection
@@ -205,7 +208,9 @@ per ``clk`` cycle. A pixel takes one slot, an empty row of the footprint takes o
 pixel of a row follows the last pixel of the previous row in the next slot. The first pixel of a ping takes the
 slot after the previous ping's last pixel whenever the ping has been received by then (back-to-back pings).
 The walker takes no ping while ``RUN`` is 0, during the initialization after a core reset, or from the end of a
-tile's last ping until its readout has ended.
+tile's last ping until its readout has ended. A tile's first ping is taken only once the previous tile's last
+pixel has left the interferometry pipeline for the output buffer, and only with a committed register set (see
+Register set).
 
 Bubble rule
 ~~~~~~~~~~~
@@ -383,13 +388,16 @@ ignore writes.
      - ``CONTROL``
      - RW
      - bit 0 ``RUN`` (reset 0): the walker takes pings. Bit 1 ``CLEAR``: writing 1 clears the performance
-       counters and ``MALFORMED_COUNT``, reads 0.
+       counters and ``MALFORMED_COUNT``, reads 0. Bit 2 ``COMMIT``: writing 1 commits the staged register set,
+       reads 0. Bit 3 ``RESYNC``: writing 1 discards pings up to the next tile end (see Resets), reads 0.
    * - 0x008
      - ``STATUS``
      - RO
      - bit 0 ``INIT``: initialization after reset in progress. Bit 1 ``WALK``: a ping is being walked or its
        updates are in flight. Bit 2 ``READOUT``: a readout is in progress. Bits 4:3 ``HELD``: pings received and
-       not yet walked (0 to 2).
+       not yet walked (0 to 2). Bit 5 ``STAGED``: a committed set waits for its tile. Bit 6 ``CHANGED``: a set
+       register has been written since the last commit. Bit 7 ``RESYNC``: pings are being discarded up to the
+       next tile end.
    * - 0x010
      - ``PITCH``
      - RW
@@ -436,6 +444,27 @@ ignore writes.
      - RW
      - bits 15:0, signed height coefficient of row r, in 1/4096 (r = 0 to 31, reset 0)
 
+Register set
+~~~~~~~~~~~~
+
+``PITCH``, ``FOOTPRINT``, ``PHASE_RATE``, ``READ_SHIFT`` and ``COEF[0]`` to ``COEF[31]`` form the register set.
+Each has a staged copy, which writes change and reads return, and a copy in force, which walks and readouts use.
+A write to any of them sets ``STATUS.CHANGED``. Writing ``COMMIT`` clears ``CHANGED`` and sets ``STAGED``.
+
+The first queue entry of a tile (the first after a core reset, after ``RESYNC`` ends, or after an entry whose
+``last`` flag is set, dropped pings included) is taken as follows, with the flags as they stand at the start of
+the cycle:
+
+- with ``CHANGED`` set, it waits until a commit;
+- otherwise, with ``STAGED`` set, the whole staged set becomes the set in force and ``STAGED`` clears;
+- otherwise the set in force stays.
+
+The set in force then holds for every ping of the tile and for the tile's readout. A set is therefore written
+once and committed once for any number of tiles, or written and committed before each tile; software that
+changes the set for each tile writes the next set only after ``STAGED`` has cleared. A commit performed in the
+cycle in which a tile's first entry is taken applies to the next tile. After a core reset both copies hold the
+reset values and both flags are clear.
+
 Counters are 32 bits, wrap, and are cleared by a core reset and by ``CLEAR``. A ``CLEAR`` in the cycle of an
 increment clears the counter. ``READOUT_CYCLES`` and ``TILE_COUNT`` change when a readout ends.
 
@@ -475,12 +504,13 @@ Concurrent requests
 
    * - requests that meet
      - outcome
-   * - a write to ``PITCH``, ``FOOTPRINT`` or ``PHASE_RATE`` while pings are walked
-     - a ping uses the values held when its walk starts. Whether a write performed in the cycle that a walk
-       starts applies to that ping is not defined.
-   * - a write to ``COEF`` or ``READ_SHIFT`` during a readout
-     - each pixel of that readout uses the old or the new value, in an order that is not defined. Software
-       writes them outside readouts.
+   * - a write to a register of the set at any time
+     - changes only the staged copy; the set in force changes only when a tile's first entry is taken
+       (see Register set)
+   * - ``COMMIT`` in the cycle in which a tile's first entry is taken
+     - the commit applies to the next tile
+   * - ``RESYNC`` written while ``RESYNC`` is already 1
+     - no effect: the discard still ends at the next tile end
    * - a write to ``RUN`` while a ping is walked
      - the walk ends normally. ``RUN`` at 0 holds the next ping.
    * - ``CLEAR`` and a counter increment in one cycle
@@ -495,10 +525,15 @@ Concurrent requests
 Resets
 ------
 
-Both resets assert asynchronously and release through two-stage synchronizers in their own domains. In test
-mode each domain's reset comes straight from its port. In test mode ``s_axis_tready`` rises at the first rising edge of
-``clk`` after ``rst_n`` is released, and, with the core out of reset, a transfer whose address phase ends at the
-third rising edge of ``hclk`` after ``hresetn`` is released, or later, is answered as in normal operation.
+Both resets assert asynchronously. ``rst_n`` may be released at any time and is retimed by a two-stage
+synchronizer in the core domain. ``hresetn`` is released synchronously to ``hclk``, as AMBA AHB requires: the
+AHB-Lite response registers leave reset directly with it, and the rest of the fabric side through a two-stage
+synchronizer. With the core out of reset, a transfer whose address phase ends at the first or second rising
+edge of ``hclk`` after ``hresetn`` is released is answered with ERROR and has no effect, and one that ends at the
+third edge or later is answered as in normal operation.
+
+In test mode each domain's reset comes straight from its port, and ``s_axis_tready`` rises at the first rising
+edge of ``clk`` after ``rst_n`` is released.
 
 .. list-table::
    :header-rows: 1
@@ -512,7 +547,8 @@ third rising edge of ``hclk`` after ``hresetn`` is released, or later, is answer
      - Clears the core domain: registers to reset values, counters, held pings, walk and readout. The output
        stream drops ``m_axis_tvalid`` (a beat in progress is lost), ``s_axis_tready`` is low, and bridged
        accesses are answered with ERROR and have no effect. After release the tile memories are zeroed (512
-       cycles, ``STATUS.INIT``), during which pings are received but not walked.
+       cycles, ``STATUS.INIT``), during which pings are received but not walked. The register set returns to
+       its reset values in both copies.
    * - ``hresetn`` alone
      - 4 ``hclk`` + 4 ``clk`` periods
      - Clears the AHB-Lite slave and the fabric half of the bridge. A pending write that has reached the core
@@ -520,6 +556,15 @@ third rising edge of ``hclk`` after ``hresetn`` is released, or later, is answer
    * - both
      - the longer of the two
      - Both of the above.
+
+A core reset alone cannot tell from the input stream whether it fell inside a tile. The sample beats of a ping
+cut by the reset arrive without a header and are discarded (see Malformed pings). Pings that follow are taken
+as a new tile unless software writes ``RESYNC``: the walker then discards every queue entry, held or arriving,
+whether or not ``RUN`` is 1, up to and including the next one whose ``last`` flag is set; that tile end makes no
+readout, and the next ping starts a tile. ``PING_COUNT`` does not count discarded pings. After a core reset alone
+in mid-tile, software writes ``RESYNC`` before it sets ``RUN``, so that the output resumes with the next whole
+tile. A core reset during a readout ends the output tile early: ``m_axis_tuser`` marks the first pixel of every
+tile, and a receiver takes it as the start of a new tile and drops any tile it has not finished.
 
 No port accepts a transfer while the logic behind it is in reset. The held address, write data and read data
 of the bridge are never reset, so the other domain's reset cannot change them while they are sampled. A read

@@ -26,7 +26,9 @@ clock          port     period               contents
 ============== ======== ==================== ===========================================================
 
 The two clocks are asynchronous to each other. The core reset ``rst_n`` and the fabric reset ``hresetn`` assert
-asynchronously and are released through a two-stage synchronizer (``bpp_reset_sync``) in their own domain. In
+asynchronously and are released through a two-stage synchronizer (``bpp_reset_sync``) in their own domain.
+``hresetn`` is released synchronously to ``hclk``, as AMBA AHB requires, so the AHB-Lite response registers take it
+directly and its release is timed as an input of ``fabric_clk``. In
 test mode each domain takes its reset straight from its port, so the tester controls it. The minimum reset
 lengths and the effect of each reset are given in *Ports and registers*, section *Resets*.
 
@@ -131,7 +133,10 @@ four tile memories in parallel in 512 cycles, before the first ping is walked.
 
 During readout the clock gate stops ``bpp_range``, ``bpp_interp`` and ``bpp_rotator`` of both channels.
 ``bpp_accum``, its channel registers and the tile macros keep their clock, because the reads and the clears pass
-through them. ``bpp_interf`` is gated during backprojection, and register groups are gated on write.
+through them. ``bpp_interf`` keeps its clock from a tile's end until its pipeline has passed the tile's last pixel to the output
+buffer, whether or not the next tile's backprojection could start, and is gated only after that. The next tile's
+first ping waits for that point, because the register set in force, which holds the height coefficients of the
+tile being read out, changes when it is taken. Register groups are gated on write.
 
 Memories
 --------
@@ -302,8 +307,13 @@ SRAM input hold                    1.16 ns       hold of the address (0.94 ns) a
                                                  1.16 ns) at the slow corner, covered by about two
                                                  ``dlygate4sd3_1`` on each of about 500 macro inputs (about
                                                  1,000 cells in the pin channels)
-crossings and reset releases       8 ns          ``set_max_delay`` with ``-ignore_clock_latency``, and
+crossings                          8 ns          ``set_max_delay`` with ``-ignore_clock_latency``, and
                                                  ``set_false_path -hold`` on these paths only
+``rst_n`` to its synchronizer      8 ns          the same bound, applied only from the port to the two
+                                                 flops of ``u_core_reset``
+reset releases to the registers    one period    recovery and removal from each synchronizer's output
+                                                 and from ``hresetn`` (an input of ``fabric_clk``) to
+                                                 every register it releases, with clock latency and OCV
 ================================== ============= ===========================================================
 
 The SRAM hold figures rise from 0.94 and 1.05 ns at 0.15 ns clock slew to 1.16 ns at 0.35 ns, which is why the
