@@ -25,6 +25,15 @@ REG_MALFORMED_COUNT = 0x050
 REG_TILE_COUNT = 0x054
 REG_COEF = 0x080
 
+CONTROL_RUN = 1
+CONTROL_CLEAR = 2
+CONTROL_COMMIT = 4
+CONTROL_RESYNC = 8
+
+STATUS_STAGED = 1 << 5
+STATUS_CHANGED = 1 << 6
+STATUS_RESYNC = 1 << 7
+
 COUNTERS = ["update", "bubble", "readout", "ping", "malformed", "tile"]
 COUNTER_ADDRESSES = {
     REG_UPDATE_CYCLES: "update",
@@ -166,12 +175,19 @@ class Config:
     def readout_values(self):
         return (self.read_shift, tuple(self.coef))
 
+    def load(self, staged):
+        self.pitch = staged.pitch
+        self.footprint = staged.footprint
+        self.phase_rate = staged.phase_rate
+        self.read_shift = staged.read_shift
+        self.coef = list(staged.coef)
+
 
 def register_kind(address):
-    if address in (REG_PITCH, REG_FOOTPRINT, REG_PHASE_RATE):
-        return "walk"
-    if address == REG_READ_SHIFT or REG_COEF <= address < REG_COEF + 4 * TILE_SIZE:
-        return "readout"
+    if address in (REG_PITCH, REG_FOOTPRINT, REG_PHASE_RATE, REG_READ_SHIFT):
+        return "set"
+    if REG_COEF <= address < REG_COEF + 4 * TILE_SIZE:
+        return "set"
     if address == REG_CONTROL:
         return "control"
     if address in (REG_ID, REG_STATUS) or address in COUNTER_ADDRESSES:
@@ -337,7 +353,7 @@ LATENCY = {
     "start": (1, 8),
     "release": (2, 64),
     "drain": (2, 64),
-    "tail": (2, 32),
+    "tail": (2, 64),
     "init": (512, 560),
 }
 MARGIN = 16
@@ -388,6 +404,13 @@ class Bpp:
         self.compute = compute
         self.readout_length = readout_cycles(stages)
         self.config = Config()
+        self.in_force = Config()
+        self.changed = False
+        self.staged = False
+        self.tile_first = True
+        self.discard = False
+        self.commit_on = 0
+        self.resync_on = 0
         self.counters = dict.fromkeys(COUNTERS, 0)
         self.tiles = Tiles()
         self.beats = []
@@ -455,23 +478,34 @@ class Bpp:
             raise ScriptError(f"write to unmapped address {address:#x}")
         begin = self.now
         end = self.now + self.corner("access")
-        if kind == "walk":
-            if self.register_value(address) != self.masked(address, value):
-                self.require_no_start(begin, end, f"write to {address:#x}")
-        elif kind == "readout":
-            if self.register_value(address) != self.masked(address, value):
-                self.require_no_readout(begin, end, f"write to {address:#x}")
+        self.advance(begin - MARGIN)
+        if kind == "set":
+            # a tile's first entry sees CHANGED either before or after the write
+            if not self.changed:
+                self.require_no_first_start(begin, end, f"write to {address:#x}")
+            self.changed = True
         elif kind == "control":
-            run = value & 1
-            if value & 2:
+            run = value & CONTROL_RUN
+            if value & CONTROL_CLEAR:
                 self.require_quiet(begin, end, "CLEAR")
                 self.counters = dict.fromkeys(COUNTERS, 0)
                 self.tile_base = len(self.readouts)
+            if value & CONTROL_COMMIT:
+                if not self.changed:
+                    self.require_no_first_start(begin, end, "COMMIT")
+            if value & CONTROL_RESYNC and not self.discard:
+                self.require_no_start(begin, end, "RESYNC")
             if self.config.run and not run:
                 self.require_no_start(begin, end, "RUN falling")
             if run and not self.config.run:
-                self.advance(begin - MARGIN)
                 self.run_on = end
+            if value & CONTROL_COMMIT:
+                self.changed = False
+                self.staged = True
+                self.commit_on = end
+            if value & CONTROL_RESYNC and not self.discard:
+                self.discard = True
+                self.resync_on = end
         self.store(address, value)
         self.now = end
 
@@ -587,7 +621,9 @@ class Bpp:
             return self.config.run
         if address == REG_STATUS:
             held = sum(1 for record in self.queue if not record.dropped and record.received < when)
-            return int(when < self.init_end) | held << 3
+            flags = ((STATUS_STAGED if self.staged else 0) | (STATUS_CHANGED if self.changed else 0)
+                     | (STATUS_RESYNC if self.discard else 0))
+            return int(when < self.init_end) | held << 3 | flags
         if address in COUNTER_ADDRESSES:
             return self.counters[COUNTER_ADDRESSES[address]] & 0xFFFFFFFF
         return self.register_value(address)
@@ -600,11 +636,13 @@ class Bpp:
         if start is not None and start[0] <= end + MARGIN:
             raise TimingAmbiguity(f"{what} meets the start of a walk")
 
-    def require_no_readout(self, begin, end, what):
+    def require_no_first_start(self, begin, end, what):
         self.advance(begin - MARGIN)
-        for readout in self.readouts:
-            if readout["done"] <= end + MARGIN and readout["until"] >= begin - MARGIN:
-                raise TimingAmbiguity(f"{what} meets a readout")
+        if self.discard or not self.tile_first:
+            return
+        start = self.next_start()
+        if start is not None and start[0] <= end + MARGIN:
+            raise TimingAmbiguity(f"{what} meets the first entry of a tile")
 
     def require_quiet(self, begin, end, what):
         self.advance(end + MARGIN)
@@ -719,12 +757,20 @@ class Bpp:
     # walker
 
     def next_start(self):
-        if not self.queue or not self.config.run:
+        if not self.queue:
             return None
         record = self.queue[0]
         since = self.last_start if self.walk_free is not None else -1
-        gate = max([record.received] + [event for event in (self.run_on, self.readout_until, self.init_end)
-                                        if event > since]) + record.start_latency
+        if self.discard:
+            gate = max([record.received] + [event for event in (self.resync_on, self.init_end)
+                                            if event > since]) + record.start_latency
+            return gate, gate
+        if not self.config.run or (self.tile_first and self.changed):
+            return None
+        events = [self.run_on, self.readout_until, self.init_end]
+        if self.tile_first:
+            events.append(self.commit_on)
+        gate = max([record.received] + [event for event in events if event > since]) + record.start_latency
         start = gate if self.walk_free is None else max(gate, self.walk_free)
         return start, gate
 
@@ -740,6 +786,21 @@ class Bpp:
         record = self.queue.popleft()
         record.committed = True
         self.flush_readouts()
+        if self.discard:
+            self.trace.append(("discard", record.index))
+            self.last_start = max(self.last_start, start)
+            if not record.dropped:
+                self.halves[record.half] = {"record": None, "free": start + record.release_latency}
+            if record.header.last:
+                self.discard = False
+                self.tile_first = True
+            return
+
+        if self.tile_first and self.staged:
+            self.in_force.load(self.config)
+            self.staged = False
+            self.trace.append(("set", record.index) + self.in_force.walk_values() + self.in_force.readout_values())
+        self.tile_first = bool(record.header.last)
         if record.dropped:
             self.trace.append(("tile end", record.index))
             self.finish_tile(max(start, self.drain_until), record)
@@ -756,7 +817,7 @@ class Bpp:
             raise TimingAmbiguity(
                 f"ping {record.index} is ready {gate - self.walk_free} cycles around the end of the previous walk")
 
-        walk = WalkConfig(*self.config.walk_values())
+        walk = WalkConfig(*self.in_force.walk_values())
         slots = walk_slots(footprint_rows(record.header, walk))
         if boundary == "back-to-back" and slots and slots[0] is None:
             raise TimingAmbiguity(f"ping {record.index} starts with an empty row back to back")
@@ -776,7 +837,7 @@ class Bpp:
         self.counters["ping"] += 1
         self.counters["update"] += updates
         self.counters["bubble"] += bubbles
-        self.trace.append(("walk", record.index, boundary, length, bubbles, self.config.walk_values()))
+        self.trace.append(("walk", record.index, boundary, length, bubbles, self.in_force.walk_values()))
 
         end = start + length
         self.activity.append((start, end + record.drain_latency))
@@ -795,7 +856,8 @@ class Bpp:
     def finish_tile(self, done, record):
         until = done + self.readout_length + record.tail_latency
         self.readout_until = until
-        self.readouts.append({"done": done, "until": until, "executed": False})
+        self.readouts.append({"done": done, "until": until, "executed": False,
+                              "set": self.in_force.readout_values()})
         self.activity.append((done, until))
 
     def flush_readouts(self, until=None):
@@ -803,12 +865,13 @@ class Bpp:
             if readout["executed"] or (until is not None and readout["done"] >= until):
                 continue
             readout["executed"] = True
+            read_shift, coef = readout["set"]
             if self.compute:
-                self.beats.extend(interferogram(self.tiles, self.config.read_shift, self.config.coef))
+                self.beats.extend(interferogram(self.tiles, read_shift, coef))
             self.tiles.clear()
             self.counters["tile"] += 1
             self.counters["readout"] = self.readout_length
-            self.trace.append(("readout",) + self.config.readout_values())
+            self.trace.append(("readout",) + readout["set"])
 
     def counts(self):
         return [self.counters[name] & 0xFFFFFFFF for name in COUNTERS]

@@ -127,7 +127,10 @@ class Builder:
         self.write(model.REG_READ_SHIFT, read_shift)
         for row, value in enumerate(coef):
             self.write(model.REG_COEF + 4 * row, value & 0xFFFF)
-        self.write(model.REG_CONTROL, run)
+        self.commit(run)
+
+    def commit(self, run):
+        self.write(model.REG_CONTROL, run | model.CONTROL_COMMIT)
 
     def held(self, *senders):
         for send in senders:
@@ -210,19 +213,21 @@ def case_forwarding():
         (2, (31, 31, 31, 31), (31, 31, 31, 31)),
         (3, (0, -1, 0, 1), (0, -1, 0, 1)),
     ]
-    width = None
-    for number, (size, first, second) in enumerate(pairs):
-        if size != width:
-            build.write(model.REG_FOOTPRINT, footprint_word(0, size - 1, 0, 0))
-            width = size
-        last = int(number in (7, len(pairs) - 1))
-        build.held(lambda: standard_ping(build, scene, first[1], first[2], first[3], offset=first[0] % 5),
-                        lambda: standard_ping(build, scene, second[1], second[2], second[3], last=last,
-                                              offset=second[0] % 5))
-        if number == 0:
-            build.script[-3:-3] = [("idle", 32), ("check", model.REG_STATUS, 2 << 3)]
+    # the footprint holds for a whole tile, so the pairs are grouped into one tile for each width
+    widths = sorted({size for size, _, _ in pairs})
+    for size in widths:
+        group = [(first, second) for width, first, second in pairs if width == size]
+        build.write(model.REG_FOOTPRINT, footprint_word(0, size - 1, 0, 0))
+        build.commit(0)
+        for number, (first, second) in enumerate(group):
+            last = int(number == len(group) - 1)
+            build.held(lambda: standard_ping(build, scene, first[1], first[2], first[3], offset=first[0] % 5),
+                       lambda: standard_ping(build, scene, second[1], second[2], second[3], last=last,
+                                             offset=second[0] % 5))
+            if size == widths[0] and number == 0:
+                build.script[-3:-3] = [("idle", 32), ("check", model.REG_STATUS, 2 << 3 | model.STATUS_STAGED)]
     build.write(model.REG_CONTROL, 1)
-    build.wait_tiles(2)
+    build.wait_tiles(len(widths))
     build.end()
     return build.script, {"checks": [expect_no_bubbles, lambda result: expect_back_to_back(result, len(pairs))]}
 
@@ -251,21 +256,24 @@ def case_bubbles():
         ((-16, -12, -16, -12), [(10, 20, 5)]),
         ((-3, 3, -4, 4), [(0, 0, 31), (31, 0, 31, 1)]),
     ]
-    footprint = None
-    for fields, pings in groups:
-        if fields != footprint:
-            build.write(model.REG_FOOTPRINT, footprint_word(*fields))
-            footprint = fields
-        build.held(*[lambda ping=ping: standard_ping(build, scene, ping[0], ping[1], ping[2],
-                                                     last=ping[3] if len(ping) > 3 else 0, offset=ping[0] % 3)
-                     for ping in pings])
+    # the footprint holds for a whole tile, so the groups that share one form a tile
+    footprints = list(dict.fromkeys(fields for fields, _ in groups))
+    for fields in footprints:
+        members = [pings for shape, pings in groups if shape == fields]
+        build.write(model.REG_FOOTPRINT, footprint_word(*fields))
+        build.commit(0)
+        for number, pings in enumerate(members):
+            final = number == len(members) - 1
+            build.held(*[lambda ping=ping, last=int(final and index == len(pings) - 1):
+                         standard_ping(build, scene, ping[0], ping[1], ping[2], last=last, offset=ping[0] % 3)
+                         for index, ping in enumerate(pings)])
     build.write(model.REG_FOOTPRINT, footprint_word(-2, 2, -12, 12))
-    build.write(model.REG_CONTROL, 1)
+    build.commit(1)
     pairs = sum(1 for _, pings in groups if len(pings) == 2)
     centres = [10, 13, 17, 20, 16, 12, 15]
     for number, centre in enumerate(centres):
         standard_ping(build, scene, centre, 0, 31, last=int(number == len(centres) - 1))
-    build.wait_tiles(4)
+    build.wait_tiles(len(footprints) + 1)
     build.end()
     return build.script, {"checks": [lambda result: expect_back_to_back(result, pairs + len(centres) - 1)]}
 
@@ -336,6 +344,7 @@ def case_limits():
         build.write(model.REG_COEF + 4 * row, (0x18000, 0x7FFF, 0x10001, 0xFFFF)[row % 4])
     build.check(model.REG_COEF, 0x8000)
     build.check(model.REG_COEF + 4, 0x7FFF)
+    build.commit(1)
 
     for px, py, h0, h1 in ((0, 0, 0, 1), (2047, 2047, 2000, 2047), (-2048, -2048, 2047, 0),
                            (1000, 500, 700, 1200)):
@@ -346,6 +355,7 @@ def case_limits():
     build.write(model.REG_PITCH, 1)
     build.write(model.REG_PHASE_RATE, 4095)
     build.write(model.REG_READ_SHIFT, 3)
+    build.commit(1)
     px_inside, h_inside = find_range(2044 * 2044 - 2, 1)
     px_edge, h_edge = find_range(2044 * 2044, 1, 100)
     raw_ping(px_inside, 0, h_inside, h_edge, 0, 0, 31)
@@ -378,13 +388,16 @@ def case_limits():
         ((5, 5, 8, 8), [(-64, 0, 31)]),
         ((-3, 3, 0, 0), [(29, 30, 31, 1)]),
     ]
-    for fields, pings in shapes:
+    footprints = list(dict.fromkeys(fields for fields, _ in shapes))
+    for fields in footprints:
+        members = [ping for shape, pings in shapes if shape == fields for ping in pings]
         build.write(model.REG_FOOTPRINT, footprint_word(*fields))
-        for ping in pings:
-            build.held(lambda ping=ping: standard_ping(build, scene, ping[0], ping[1], ping[2],
-                                                       last=ping[3] if len(ping) > 3 else 0))
+        build.commit(0)
+        for number, ping in enumerate(members):
+            build.held(lambda ping=ping, last=int(number == len(members) - 1):
+                       standard_ping(build, scene, ping[0], ping[1], ping[2], last=last))
     build.write(model.REG_CONTROL, 1)
-    build.wait_tiles(3)
+    build.wait_tiles(2 + len(footprints))
     build.end()
     return build.script, {}
 

@@ -103,7 +103,8 @@ def test_malformed_events():
 
 def boundary_of_two_pings(rows):
     footprint = (-64 & 0xFF) | 63 << 8
-    script = [("write", model.REG_FOOTPRINT, footprint), ("write", model.REG_CONTROL, 1)]
+    script = [("write", model.REG_FOOTPRINT, footprint),
+              ("write", model.REG_CONTROL, model.CONTROL_RUN | model.CONTROL_COMMIT)]
     for last in (0, 1):
         script.append(("beat", model.encode_header(0, 0, 0, 0, 0, 0, rows - 1, last), 1, 0))
         script += [("beat", 0, 0, int(k == model.PING_SAMPLES - 1)) for k in range(model.PING_SAMPLES)]
@@ -120,6 +121,54 @@ def test_ping_boundaries_are_classified_or_refused():
     except model.TimingAmbiguity:
         return
     raise AssertionError("a 512-slot walk gave an unambiguous boundary")
+
+
+def small_ping(last, centre=0):
+    script = [("beat", model.encode_header(0, 0, 10, 20, centre, 0, 1, last), 1, 0)]
+    script += [("beat", 0, 0, int(k == model.PING_SAMPLES - 1)) for k in range(model.PING_SAMPLES)]
+    return script
+
+
+def run_and_commit():
+    return ("write", model.REG_CONTROL, model.CONTROL_RUN | model.CONTROL_COMMIT)
+
+
+def test_register_set_holds_for_a_tile():
+    script = [("write", model.REG_PITCH, 4), run_and_commit()]
+    script += small_ping(0) + [("idle", 64), ("write", model.REG_PITCH, 8), run_and_commit()]
+    script += small_ping(1) + [("wait_tiles", 1)] + small_ping(1) + [("wait_tiles", 2), ("end",)]
+    result = model.run_case(script)
+    pitches = [entry[5][0] for entry in result.trace if entry[0] == "walk"]
+    expect_equal(pitches, [4, 4, 8], "pitch of each walk")
+    loads = [entry[1] for entry in result.trace if entry[0] == "set"]
+    expect_equal(loads, [0, 2], "pings that load the set")
+
+
+def test_changed_set_holds_the_first_ping_until_a_commit():
+    script = [("write", model.REG_PITCH, 4), ("write", model.REG_CONTROL, model.CONTROL_RUN)]
+    script += small_ping(1) + [("idle", 2000), ("check", model.REG_STATUS, None), run_and_commit(),
+                               ("wait_tiles", 1), ("idle", 64), ("check", model.REG_STATUS, None), ("end",)]
+    block, _ = model.run_script(script, model.Corner("middle"))
+    expect_equal(block.checks, [1 << 3 | model.STATUS_CHANGED, 0], "STATUS before and after the commit")
+    expect_equal(block.counters["tile"], 1, "readouts")
+    try:
+        model.run_script(script[:-7] + [("end",)], model.Corner("middle"))
+    except model.ScriptError:
+        return
+    raise AssertionError("a ping waiting for a commit was taken")
+
+
+def test_resync_discards_up_to_a_tile_end():
+    script = [("idle", 600), ("write", model.REG_CONTROL, model.CONTROL_RESYNC), ("check", model.REG_STATUS, None)]
+    script += small_ping(0) + small_ping(1) + [("idle", 200), ("check", model.REG_STATUS, None), run_and_commit()]
+    script += small_ping(1) + [("wait_tiles", 1), ("end",)]
+    result = model.run_case(script)
+    block, _ = model.run_script(script, model.Corner("middle"))
+    expect_equal(block.checks, [model.STATUS_RESYNC, 0], "STATUS in and after the discard")
+    expect_equal([entry[0] for entry in result.trace if entry[0] in ("discard", "walk", "readout")],
+                 ["discard", "discard", "walk", "readout"], "trace")
+    expect_equal(block.counters["ping"], 1, "pings walked")
+    expect_equal(block.counters["tile"], 1, "readouts")
 
 
 if __name__ == "__main__":

@@ -74,6 +74,11 @@ module bpp #(
   logic [15:0]  cfg_phase_rate;
   logic [4:0]   cfg_read_shift;
   logic [511:0] cfg_coef;
+  logic         set_load;
+  logic         set_changed;
+  logic         set_staged;
+  logic         resync_request;
+  logic         status_resync;
   logic         status_init;
   logic         status_walk;
   logic [1:0]   status_held;
@@ -127,6 +132,11 @@ module bpp #(
     .cfg_phase_rate     (cfg_phase_rate),
     .cfg_read_shift     (cfg_read_shift),
     .cfg_coef           (cfg_coef),
+    .set_load           (set_load),
+    .set_changed        (set_changed),
+    .set_staged         (set_staged),
+    .resync_request     (resync_request),
+    .status_resync      (status_resync),
     .status_init        (status_init),
     .status_walk        (status_walk),
     .status_readout     (readout_busy),
@@ -248,6 +258,7 @@ module bpp #(
   // footprint walker
   logic        accum_init0;
   logic        accum_init1;
+  logic        readout_drained;
   logic        tile_done;
   logic [22:0] distance_square;
   logic        distance_far;
@@ -255,7 +266,6 @@ module bpp #(
   logic [21:0] height1_square;
   logic        segment_valid;
   logic        segment_half;
-  logic [15:0] phase_rate;
   logic        update_valid;
   logic        update_bank;
   logic [8:0]  update_word;
@@ -286,21 +296,25 @@ module bpp #(
     .cfg_foot_hi0   (cfg_foot_hi0),
     .cfg_slope_lo   (cfg_slope_lo),
     .cfg_slope_hi   (cfg_slope_hi),
-    .cfg_phase_rate (cfg_phase_rate),
     .status_init    (status_init),
     .readout_busy   (readout_busy),
+    .readout_drained(readout_drained),
     .count_update   (count_update),
     .count_bubble   (count_bubble),
     .count_ping     (count_ping),
     .status_walk    (status_walk),
     .tile_done      (tile_done),
+    .set_changed    (set_changed),
+    .set_staged     (set_staged),
+    .set_load       (set_load),
+    .resync_request (resync_request),
+    .status_resync  (status_resync),
     .distance_square(distance_square),
     .distance_far   (distance_far),
     .height0_square (height0_square),
     .height1_square (height1_square),
     .segment_valid  (segment_valid),
     .segment_half   (segment_half),
-    .phase_rate     (phase_rate),
     .update_valid   (update_valid),
     .update_bank    (update_bank),
     .update_word    (update_word),
@@ -342,7 +356,7 @@ module bpp #(
     .distance_square(distance_square),
     .distance_far   (distance_far),
     .height_square  (height0_square),
-    .phase_rate     (phase_rate),
+    .phase_rate     (cfg_phase_rate),
     .sample_index   (sample0_index),
     .sample_weight  (sample0_weight),
     .sample_outside (sample0_outside),
@@ -393,7 +407,7 @@ module bpp #(
     .distance_square(distance_square),
     .distance_far   (distance_far),
     .height_square  (height1_square),
-    .phase_rate     (phase_rate),
+    .phase_rate     (cfg_phase_rate),
     .sample_index   (sample1_index),
     .sample_weight  (sample1_weight),
     .sample_outside (sample1_outside),
@@ -562,6 +576,7 @@ module bpp #(
     .scan_enable    (scan_en),
     .tile_done      (tile_done),
     .readout_busy   (readout_busy),
+    .readout_drained(readout_drained),
     .pipeline_enable(pipeline_enable),
     .readout_done   (readout_done),
     .readout_length (readout_length),

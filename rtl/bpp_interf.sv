@@ -10,6 +10,7 @@ module bpp_interf #(
   // tile end and readout state
   input  logic         tile_done,
   output logic         readout_busy,
+  output logic         readout_drained,
   output logic         pipeline_enable,
   output logic         readout_done,
   output logic [31:0]  readout_length,
@@ -88,6 +89,9 @@ module bpp_interf #(
   assign readout_pixel   = read_pixel;
   assign readout_clear   = read_pass;
   assign pipeline_enable = ~readout_busy;
+
+  // the last pixel of a tile has reached the output slice once the pipeline has fallen idle
+  assign readout_drained = ~active;
 
   always_ff @(posedge busy_clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -25,14 +25,21 @@ module bpp_walker (
   input  logic [7:0]  cfg_foot_hi0,
   input  logic [7:0]  cfg_slope_lo,
   input  logic [7:0]  cfg_slope_hi,
-  input  logic [15:0] cfg_phase_rate,
   input  logic        status_init,
   input  logic        readout_busy,
+  input  logic        readout_drained,
   output logic        count_update,
   output logic        count_bubble,
   output logic        count_ping,
   output logic        status_walk,
   output logic        tile_done,
+
+  // register set and resynchronization
+  input  logic        set_changed,
+  input  logic        set_staged,
+  output logic        set_load,
+  input  logic        resync_request,
+  output logic        status_resync,
 
   // geometry of both channels, 4 cycles after the slot
   output logic [22:0] distance_square,
@@ -43,7 +50,6 @@ module bpp_walker (
   // segment read of both channels, 12 cycles after the slot
   output logic        segment_valid,
   output logic        segment_half,
-  output logic [15:0] phase_rate,
 
   // accumulator updates of both channels, 16 cycles after the slot
   output logic        update_valid,
@@ -99,8 +105,6 @@ module bpp_walker (
   logic [11:0] entry_py          [0:1];
   logic [21:0] entry_h0_square   [0:1];
   logic [21:0] entry_h1_square   [0:1];
-  logic [7:0]  entry_pitch       [0:1];
-  logic [15:0] entry_phase_rate  [0:1];
   logic        entry_half        [0:1];
   logic        entry_busy        [0:1];
   logic        entry_next;
@@ -112,8 +116,6 @@ module bpp_walker (
   logic              generator_odd;
   logic signed [8:0] generator_base_lo;
   logic signed [8:0] generator_base_hi;
-  logic signed [7:0] generator_slope_lo;
-  logic signed [7:0] generator_slope_hi;
   logic signed [12:0] generator_step_lo;
   logic signed [12:0] generator_step_hi;
   logic              generator_entry;
@@ -143,6 +145,11 @@ module bpp_walker (
 
   // control
   tile_state_t tile_state;
+  logic        tile_first;
+  logic        set_ready;
+  logic        walk_ready;
+  logic        set_choose;
+  logic        discard;
   logic        readout_seen;
   logic        release_pending;
   logic        release_pending_half;
@@ -165,10 +172,41 @@ module bpp_walker (
   // ping acceptance, the start of its walk; the generator takes a ping in the cycle it emits the last row of the
   // one before, so held pings follow each other with no idle slot
   assign generator_free = !generator_active | (generator_emit & generator_last);
-  assign ping_ready = cfg_run & !status_init & !readout_busy & (tile_state == TILE_OPEN) & generator_free
+  assign walk_ready = cfg_run & !status_init & !readout_busy & (tile_state == TILE_OPEN) & generator_free
                     & !entry_busy[entry_next] & !release_pending;
+
+  // a tile's first entry settles its register set one cycle ahead, so that the set in force is loaded when the
+  // entry is taken; it also waits for an empty walk pipeline, which matters only after a resynchronization
+  assign set_choose = tile_first & !set_ready & !discard & ping_valid & walk_ready & !pipeline_busy
+                    & readout_drained & !set_changed;
+  assign set_load = set_choose & set_staged;
+
+  assign ping_ready = discard ? (!status_init & !release_pending) : (walk_ready & (!tile_first | set_ready));
   assign accept = ping_valid & ping_ready;
-  assign ping_rows = !ping_dropped & (ping_row_first <= ping_row_last);
+  assign ping_rows = !discard & !ping_dropped & (ping_row_first <= ping_row_last);
+
+  // tile boundaries and discard state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tile_first <= 1'b1;
+      set_ready <= 1'b0;
+      discard <= 1'b0;
+    end else begin
+      if (accept) begin
+        tile_first <= ping_last;
+        set_ready <= 1'b0;
+      end else if (set_choose) begin
+        set_ready <= 1'b1;
+      end
+      if (discard) begin
+        discard <= !(accept & ping_last);
+      end else begin
+        discard <= resync_request;
+      end
+    end
+  end
+
+  assign status_resync = discard;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -193,8 +231,6 @@ module bpp_walker (
       entry_py[entry_next] <= ping_py;
       entry_h0_square[entry_next] <= square(ping_h0);
       entry_h1_square[entry_next] <= square(ping_h1);
-      entry_pitch[entry_next] <= cfg_pitch;
-      entry_phase_rate[entry_next] <= cfg_phase_rate;
       entry_half[entry_next] <= ping_half;
     end
   end
@@ -224,16 +260,14 @@ module bpp_walker (
       generator_odd <= 1'b0;
       generator_base_lo <= 9'($signed(ping_centre)) + 9'($signed(cfg_foot_lo0));
       generator_base_hi <= 9'($signed(ping_centre)) + 9'($signed(cfg_foot_hi0));
-      generator_slope_lo <= cfg_slope_lo;
-      generator_slope_hi <= cfg_slope_hi;
       generator_step_lo <= '0;
       generator_step_hi <= '0;
       generator_entry <= entry_next;
     end else if (generator_emit) begin
       generator_row <= generator_row + 5'd1;
       generator_odd <= !generator_odd;
-      generator_step_lo <= generator_step_lo + 13'(generator_slope_lo);
-      generator_step_hi <= generator_step_hi + 13'(generator_slope_hi);
+      generator_step_lo <= generator_step_lo + 13'($signed(cfg_slope_lo));
+      generator_step_hi <= generator_step_hi + 13'($signed(cfg_slope_hi));
     end
   end
 
@@ -358,8 +392,8 @@ module bpp_walker (
   assign dy_magnitude = dy[14] ? 15'(-dy) : 15'(dy);
 
   always_ff @(posedge clk) begin
-    x_product <= slot_col[0] * entry_pitch[slot_entry[0]];
-    y_product <= slot_row[0] * entry_pitch[slot_entry[0]];
+    x_product <= slot_col[0] * cfg_pitch;
+    y_product <= slot_row[0] * cfg_pitch;
     dx <= $signed({2'b00, x_product}) - 15'($signed(entry_px[slot_entry[1]]));
     dy <= $signed({2'b00, y_product}) - 15'($signed(entry_py[slot_entry[1]]));
     x_distance <= dx_magnitude[10:0];
@@ -371,10 +405,9 @@ module bpp_walker (
     height1_square <= entry_h1_square[slot_entry[3]];
   end
 
-  // segment read and phase rate
+  // segment read
   always_ff @(posedge clk) begin
     segment_half <= entry_half[slot_entry[SEGMENT_STAGE-1]];
-    phase_rate <= entry_phase_rate[slot_entry[SEGMENT_STAGE-1]];
   end
 
   assign segment_valid = slot_valid[SEGMENT_STAGE];
@@ -425,7 +458,7 @@ module bpp_walker (
       tile_done <= 1'b0;
       case (tile_state)
         TILE_OPEN: begin
-          if (accept & ping_last) begin
+          if (accept & ping_last & !discard) begin
             tile_state <= TILE_DRAIN;
           end
         end
@@ -455,7 +488,7 @@ module bpp_walker (
       status_walk <= 1'b0;
     end else begin
       count_bubble <= bubble;
-      count_ping <= accept & !ping_dropped;
+      count_ping <= accept & !ping_dropped & !discard;
       status_walk <= pipeline_busy;
     end
   end
