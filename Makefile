@@ -23,7 +23,7 @@ KIT_VIEWS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(KI
 FLOW_COMMON := $(FLOW)/common.tcl $(FLOW)/settings.tcl $(FLOW)/rc.tcl
 FLOW_ENV := FLOW_DIR=$(FLOW) KIT_DIR=$(KIT) OUT_DIR=$(BUILD) TOP=$(TOP) SDC_FUNC=$(FLOW)/bpp_func.sdc TMPDIR=/tmp
 
-.PHONY: all kit synth floorplan scan pdn place reports cts cts-reports groute route finish check-cells check-cells-fails check-placed \
+.PHONY: handoff clock-check clock-check-fails all kit synth floorplan scan pdn place reports cts cts-reports groute route eco finish check-cells check-cells-fails check-placed \
   check-placed-fails check-floorplan check-floorplan-fails signoff-early signoff-config ci-place clean-flow FORCE
 all: place
 
@@ -158,17 +158,26 @@ $(BUILD)/6_route.odb: $(STAMPS)/route.hash
 
 route: $(BUILD)/6_route.odb
 
-# 9 final database, netlist and GDS
+# 9 scripted ECO on the routed database, timed on extracted parasitics: the last slew and hold misses
+$(STAMPS)/eco.hash: FORCE $(BUILD)/6_route.odb
+	$(call stamp,$(BUILD)/6_route.odb $(FLOW)/eco.tcl $(FLOW)/bpp_func.sdc $(FLOW_COMMON))
+
+$(BUILD)/6_eco.odb: $(STAMPS)/eco.hash
+	$(call run,eco,$(FLOW_ENV) IN_ODB=$(BUILD)/6_route.odb EXTRACT_RULES=$(EXTRACT_RULES) $(OPENROAD) -no_init -exit $(FLOW)/eco.tcl)
+
+eco: $(BUILD)/6_eco.odb
+
+# 10 final database, netlist and GDS
 KIT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
 STREAM_LEFS := $(abspath $(KIT)/sg13g2_tech.lef $(KIT)/sg13g2_stdcell_subset.lef) \
   $(foreach macro,$(MACROS),$(KIT_ROOT)/sg13g2_sram/lef/$(macro).lef)
 STREAM_GDS := $(KIT_ROOT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT_ROOT)/sg13g2_sram/gds/$(macro).gds)
 
-$(STAMPS)/finish.hash: FORCE $(BUILD)/6_route.odb
-	$(call stamp,$(BUILD)/6_route.odb $(FLOW)/finish.tcl scripts/stream_gds.py $(FLOW_COMMON))
+$(STAMPS)/finish.hash: FORCE $(BUILD)/6_eco.odb
+	$(call stamp,$(BUILD)/6_eco.odb $(FLOW)/finish.tcl scripts/stream_gds.py $(FLOW_COMMON))
 
 $(BUILD)/6_final.gds: $(STAMPS)/finish.hash
-	$(call run,finish,$(FLOW_ENV) IN_ODB=$(BUILD)/6_route.odb $(OPENROAD) -no_init -exit $(FLOW)/finish.tcl)
+	$(call run,finish,$(FLOW_ENV) IN_ODB=$(BUILD)/6_eco.odb $(OPENROAD) -no_init -exit $(FLOW)/finish.tcl)
 	$(call run,gds,klayout -b -r scripts/stream_gds.py -rd in_def=$(BUILD)/6_final.def -rd top=$(TOP) \
 	  -rd out=$(BUILD)/6_final.gds -rd tech=$(KIT_TECH)/sg13g2.lyt -rd layer_map=$(KIT_TECH)/sg13g2.map \
 	  -rd lefs="$(STREAM_LEFS)" -rd gds="$(STREAM_GDS)")
@@ -260,3 +269,30 @@ picture: $(BUILD)/5_place.odb
 picture-routed: $(BUILD)/6_final.gds
 	IN_ODB=$(BUILD)/6_final.odb OUT_DEF=$(BUILD)/6_final_picture.def $(OPENROAD) -no_init -exit flow/write_def.tcl
 	klayout -zz -r scripts/layout_picture.py -rd def=$(BUILD)/6_final_picture.def -rd lefs=$(PICTURE_LEFS) -rd png=$(BUILD)/6_final.png -rd width=800
+
+# hand-off views: GDS, LEF, Liberty for each corner (a session each), netlist, SPEF, SDC and the cell-list report
+HANDOFF := build/handoff
+VIEW_CORNERS := slow typ fast
+
+$(STAMPS)/handoff.hash: FORCE $(BUILD)/6_final.gds
+	$(call stamp,$(BUILD)/6_final.odb $(BUILD)/6_final.gds $(FLOW)/handoff.tcl $(FLOW)/bpp_func.sdc $(FLOW_COMMON))
+
+$(HANDOFF)/$(TOP).lef: $(STAMPS)/handoff.hash $(KIT)/subset.txt
+	@mkdir -p $(HANDOFF)
+	$(call run,handoff_views,$(FLOW_ENV) IN_ODB=$(BUILD)/6_final.odb EXTRACT_RULES=$(EXTRACT_RULES) VIEW_DIR=$(HANDOFF) VIEW_KIND=views VIEW_CORNER=slow $(OPENROAD) -no_init -exit $(FLOW)/handoff.tcl)
+	$(foreach corner,$(VIEW_CORNERS),$(call run,handoff_liberty_$(corner),$(FLOW_ENV) IN_ODB=$(BUILD)/6_final.odb EXTRACT_RULES=$(EXTRACT_RULES) VIEW_DIR=$(HANDOFF) VIEW_KIND=liberty VIEW_CORNER=$(corner) $(OPENROAD) -no_init -exit $(FLOW)/handoff.tcl)
+	)
+	cp $(BUILD)/6_final.gds $(HANDOFF)/$(TOP).gds
+	$(CHECK_CELLS) $(BUILD)/6_final.v > $(HANDOFF)/$(TOP)_cells.txt
+
+handoff: $(HANDOFF)/$(TOP).lef
+	@ls -l $(HANDOFF)
+
+# clock targets of the plan on the routed design; a report over the targets must fail
+clock-check: $(BUILD)/final_clock_slow.txt
+	$(PYTHON) scripts/check_clock.py $(BUILD)/final_clock_slow.txt
+
+clock-check-fails:
+	@if $(PYTHON) scripts/check_clock.py tests/cases/clock_report_over.txt; then \
+	  echo "clock-check-fails: the report over the targets passed"; exit 1; \
+	else echo "clock-check-fails: failed as it must"; fi

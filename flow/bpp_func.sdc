@@ -25,7 +25,12 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# a timing model is written without a driver on the clock ports, since it would enter every arc of the model
+if {[info exists timing_model_view] && $timing_model_view} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [get_ports *]
 
 # input stream
@@ -49,10 +54,16 @@ set_output_delay {*}$fabric_outside -max 9.0 $ahb_outputs
 set_output_delay {*}$fabric_outside -min 0.0 $ahb_outputs
 
 # resets
-# rst_n and hresetn are asynchronous: their release is retimed by bpp_reset_sync, so only the spread to the reset pins is bounded
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
-# the bounded reset release has no hold requirement against either clock
-set_false_path -hold -from [get_ports {rst_n hresetn}]
+# rst_n is asynchronous and is retimed by u_core_reset, so only its delay to the synchronizer's two flops is bounded;
+# the synchronized release is timed to every core register with recovery and removal
+set core_reset_synchronizer [get_pins {u_core_reset.meta*/RESET_B u_core_reset.sync*/RESET_B}]
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_synchronizer
+# the bounded release into the synchronizer has no removal requirement against core_clk
+set_false_path -hold -from [get_ports rst_n] -to $core_reset_synchronizer
+
+# hresetn is released synchronously to hclk, as AHB requires, so it is timed like the other AHB-Lite inputs
+set_input_delay {*}$fabric_outside -max 9.0 [get_ports hresetn]
+set_input_delay {*}$fabric_outside -min 0.0 [get_ports hresetn]
 
 # core reset, core_clk to fabric_clk
 set core_reset_release [get_cells {u_core_reset.sync$*}]

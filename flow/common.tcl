@@ -14,8 +14,8 @@ proc read_views {} {
 
 proc read_timing_views {{corners {slow fast}}} {
   global kit sram_dir macro_masters
-  set cell_corner {slow slow_1p08V_125C fast fast_1p32V_m40C}
-  set macro_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
+  set cell_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+  set macro_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
   define_corners {*}$corners
   foreach corner $corners {
     read_liberty -corner $corner $kit/sg13g2_stdcell_subset_[dict get $cell_corner $corner].lib

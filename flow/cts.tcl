@@ -7,7 +7,10 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signa
 set block [ord::get_db_block]
 set sink_limit 8
 set gate_master sg13g2_slgcp_1
-set cluster_span 80.0
+# a drive-1 gate copy with eight sinks over 80 um gave 0.2 ns of clock slew at the typical corner, over the
+# 0.15 ns limit, so a copy drives at most six sinks within 60 um
+set gate_sink_limit 6
+set cluster_span 60.0
 set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
 
 proc center {inst} {
@@ -54,7 +57,7 @@ proc load_pins {net} {
 }
 
 # clock gates cloned down to the leaf clusters
-# each copy takes the gate's enables and clock and drives one cluster of at most eight registers
+# each copy takes the gate's enables and clock and drives one cluster of registers
 set gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $gate_master} { lappend gates $inst }
@@ -64,7 +67,7 @@ foreach gate $gates {
   set output [[$gate findITerm GCLK] getNet]
   set sinks {}
   foreach iterm [load_pins $output] { lappend sinks [list $iterm {*}[center [$iterm getInst]]] }
-  set groups [split_groups $sinks $sink_limit $cluster_span]
+  set groups [split_groups $sinks $gate_sink_limit $cluster_span]
   set index 0
   foreach group $groups {
     if {$index == 0} {
@@ -233,6 +236,9 @@ clock_tree_synthesis -clk_nets [concat [lmap net $tap_nets { $net getName }] [$f
   -distance_between_buffers 150 -dont_use_dummy_load -apply_ndr none
 set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/rc.tcl
+# clock nets are routed on Metal4 and Metal5; with the generic clock wire the trunk read 0.3 ns later than
+# extracted, and leaf nets padded to that estimate ended up to 0.36 ns late after routing
+set_wire_rc -clock -layer Metal4
 estimate_parasitics -placement
 repair_clock_nets
 

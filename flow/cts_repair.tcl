@@ -9,6 +9,8 @@ set clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_dont_use $resize_dont_use
 source $::env(FLOW_DIR)/rc.tcl
+# clock nets are routed on Metal4 and Metal5
+set_wire_rc -clock -layer Metal4
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 200

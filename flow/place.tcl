@@ -15,6 +15,12 @@ foreach port $held_ports {
   insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer -buffer_name input_$name -net_name ${name}_buffered
 }
 
+# buffer_ports leaves out the scan outputs, whose drivers are instantiated gates
+for {set index 0} {$index < $scan_chain_count} {incr index} {
+  set net [[[ord::get_db_block] findBTerm "scan_out\[$index\]"] getNet]
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer -buffer_name output_scanout$index -net_name scanout${index}_buffered
+}
+
 # global placement
 global_placement {*}$global_place_mode -density $place_density -pad_left 1 -pad_right 1
 

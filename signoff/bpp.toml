@@ -27,23 +27,22 @@ stage = "layout"
 reason = "flops become scan flops before the power grid and are stitched into chains after global placement"
 
 [[crossing]]
-scheme = "other"
-from = ["hresetn"]
-to = ["u_ahb_bridge.ahb_hreadyout*", "u_ahb_bridge.ahb_hresp*", "u_ahb_bridge.error_first*"]
-modes = ["func"]
-reason = "the AHB-Lite response registers leave reset with the port, so a transfer offered before the fabric reset synchronizer releases is answered with ERROR; with no transfer offered, their inputs at release equal their reset values (ready high, OKAY), so the release cannot change them"
-
-[[crossing]]
 scheme = "reset"
-from = ["rst_n", "hresetn"]
+from = ["rst_n"]
 modes = ["func"]
-reason = "asynchronous assertion, release through bpp_reset_sync in each domain"
+reason = "asynchronous assertion and release, retimed by bpp_reset_sync in the core domain; hresetn is released synchronously to hclk and is timed as an input of fabric_clk"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "hresetn"]
 modes = ["shift"]
 reason = "in test mode each reset reaches its registers directly from the tester, which changes it only between shifts"
+
+# hresetn is released synchronously to hclk, as AMBA AHB requires, so it takes the AHB-Lite input budget
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 9.0]
 
 [[crossing]]
 scheme = "synchroniser"
