@@ -134,7 +134,7 @@ cts: $(BUILD)/6_cts.odb cts-reports
 
 # 7 global route with timing and antenna repair; overflow stops the run
 $(STAMPS)/groute.hash: FORCE $(BUILD)/6_cts.odb
-	$(call stamp,$(BUILD)/6_cts.odb $(FLOW)/groute.tcl $(FLOW)/bpp_func.sdc $(FLOW_COMMON))
+	$(call stamp,$(BUILD)/6_cts.odb $(FLOW)/groute.tcl $(FLOW)/sram_slew.tcl $(FLOW)/bpp_func.sdc $(FLOW_COMMON))
 
 $(BUILD)/6_groute.odb: $(STAMPS)/groute.hash
 	$(call run,groute,$(FLOW_ENV) IN_ODB=$(BUILD)/6_cts.odb $(OPENROAD) -no_init -exit $(FLOW)/groute.tcl)
@@ -160,10 +160,11 @@ route: $(BUILD)/6_route.odb
 
 # 9 scripted ECO on the routed database, timed on extracted parasitics: the last slew and hold misses
 $(STAMPS)/eco.hash: FORCE $(BUILD)/6_route.odb
-	$(call stamp,$(BUILD)/6_route.odb $(FLOW)/eco.tcl $(FLOW)/bpp_func.sdc $(FLOW_COMMON))
+	$(call stamp,$(BUILD)/6_route.odb $(FLOW)/extract.tcl $(FLOW)/eco.tcl $(FLOW)/sram_slew.tcl $(FLOW)/bpp_func.sdc $(FLOW_COMMON))
 
 $(BUILD)/6_eco.odb: $(STAMPS)/eco.hash
-	$(call run,eco,$(FLOW_ENV) IN_ODB=$(BUILD)/6_route.odb EXTRACT_RULES=$(EXTRACT_RULES) $(OPENROAD) -no_init -exit $(FLOW)/eco.tcl)
+	$(call run,eco_extract,$(FLOW_ENV) IN_ODB=$(BUILD)/6_route.odb EXTRACT_RULES=$(EXTRACT_RULES) OUT_SPEF=$(BUILD)/6_route.spef $(OPENROAD) -no_init -exit $(FLOW)/extract.tcl)
+	$(call run,eco,$(FLOW_ENV) IN_ODB=$(BUILD)/6_route.odb IN_SPEF=$(BUILD)/6_route.spef $(OPENROAD) -no_init -exit $(FLOW)/eco.tcl)
 
 eco: $(BUILD)/6_eco.odb
 
@@ -296,3 +297,4 @@ clock-check-fails:
 	@if $(PYTHON) scripts/check_clock.py tests/cases/clock_report_over.txt; then \
 	  echo "clock-check-fails: the report over the targets passed"; exit 1; \
 	else echo "clock-check-fails: failed as it must"; fi
+include mk/checks.mk
