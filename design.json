@@ -52,7 +52,9 @@
     "files": [
       "tb/bpp_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
@@ -64,12 +66,12 @@
       "+test=ahb +seed=1",
       "+test=resets +seed=1",
       "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
-      "+test=malformed",
-      "+test=bubbles",
-      "+test=forwarding",
-      "+test=limits",
+      "+test=malformed,limits",
+      "+test=bubbles,forwarding",
       "+test=scan +seed=1",
-      "+test=tiles"
+      "+test=tiles",
+      "+test=drain,halves,cut",
+      "+test=release,sets,resync"
     ],
     "timescale": "1ns/1ps"
   },

@@ -5,7 +5,8 @@ The architecture of ``bpp`` was reviewed before design work began, by reviewers 
 were given only the requirements and the plan. They worked concrete cases through it step by step (ordinary
 operation, limits and mode changes, and budgets) and reported only faults they could show with a failing case.
 The plan was then fixed, and the *Specification* describes the fixed plan. A later change to the architecture is
-reviewed in the same way, and its findings are added below.
+reviewed in the same way, and its findings are added below. R14 to R19 were found later by reading the plan and the
+requirements again.
 
 .. list-table::
    :header-rows: 1
@@ -121,6 +122,53 @@ reviewed in the same way, and its findings are added below.
        crossing. Metal5 straps serve only the macros' Metal4 supply pins.
      - the flow's unconnected-supply check in CI, and the ``grid`` and ``ir`` checks of ``signoff`` on the
        routed design
+   * - R14
+     - The plan bounds every reset release by an 8 ns maximum delay and drops its removal check. A 7.9 ns branch
+       from the core reset synchronizer then passes, although the limit is one period less uncertainty and skew,
+       and a flop near the synchronizer with a late clock can miss removal at the fast corner unseen.
+     - high
+     - Only ``rst_n`` into the two flops of its synchronizer keeps the bound. Each synchronizer's output, and
+       ``hresetn``, which is released synchronously to ``hclk``, are timed to every register with recovery and
+       removal, clock latency and OCV.
+     - ``slack`` check of ``signoff`` (recovery and removal in every mode and corner)
+   * - R15
+     - The plan gates ``bpp_interf`` once backprojection starts. Tile N+1's first ping can start two cycles after
+       tile N's last read, while the last pixels are still in the CORDIC and height pipeline or held by
+       ``m_axis_tready``, so they stay frozen until the next readout.
+     - high
+     - The unit keeps its clock until its pipeline has passed the tile's last pixel to the output buffer, and a
+       tile's first ping waits for that point.
+     - bench test ``drain``, with ``m_axis_tready`` low across each tile end, with and without pings queued
+   * - R16
+     - With ``hresetn`` released just after an ``hclk`` edge, a write sampled at the first edge finds the slave's
+       synchronizer still in reset and could complete OKAY without effect.
+     - high
+     - ``hresetn`` is released synchronously, the response registers take it directly and answer ERROR at the
+       first and second edges, and the bridge's view of the core reset also restarts from ``hresetn``, so the
+       third edge is answered normally.
+     - bench test ``release``, and the reset runs after each fabric reset
+   * - R17
+     - The plan does not say which event frees a segment half. Released at the walker's last issue, a half is
+       refilled by ping k+2 about 20 cycles before ping k's last pixels read their lowest range bins.
+     - high
+     - A half is freed in the cycle after the ping's last sample read, which is made at a fixed stage of the
+       walk pipeline.
+     - bench test ``halves``, pings k to k+2 back to back with the last pixels nearest
+   * - R18
+     - The plan gives no point at which new geometry and coefficients take effect. Written at once, they change
+       tile N while it is in use, or reach tile N+1's first pings too late.
+     - high
+     - The registers form a set with a staged copy and a copy in force, committed by ``COMMIT`` and taken whole
+       by a tile's first entry, which waits while an uncommitted change stands.
+     - bench test ``sets`` and the model's own tests
+   * - R19
+     - A core reset alone in mid-tile leaves the input without a restart point, and the tile's remaining pings
+       form a partial tile that is sent as complete. A reset during a readout leaves the receiver with a short
+       tile.
+     - medium
+     - ``RESYNC`` discards pings up to the next tile end, and ``m_axis_tuser`` on the first pixel of every tile
+       lets the receiver drop an unfinished tile.
+     - bench tests ``resync`` and ``cut``
 
 The budget review also worked through the checks below and found no fault in them. It noted that the 2.7 ns
 insertion cap holds only with trunk buffers about 300 um or more apart, which the plan requires.

@@ -51,9 +51,11 @@ module bpp_ahb_bridge (
   logic [31:0] read_data;
   logic        read_data_clk;
 
+  // reset straight from hresetn, which is released synchronously, so that the core's state is known by the
+  // third edge after the release, when the synchronized fabric reset lets transfers through
   bpp_sync u_core_ready_sync (
     .clk     (hclk),
-    .rst_n   (fabric_rst_n),
+    .rst_n   (hresetn),
     .data_in (core_rst_n),
     .data_out(core_ready)
   );

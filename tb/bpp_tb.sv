@@ -21,6 +21,7 @@ module bpp_tb;
   localparam int WAIT_QUIET = 24;
   localparam real HCLK_PERIOD = 20.0;
   localparam real DRIVE_DELAY = 1.0;
+  localparam real RELEASE_DELAY = 0.5;
 
   localparam logic [95:0] SCRIPT_FILL = {8'hEE, 88'h0};
   localparam logic [39:0] EXPECT_FILL = 40'hEE_EEEE_EEEE;
@@ -40,6 +41,14 @@ module bpp_tb;
   localparam logic [11:0] ADDR_COEF = 12'h080;
   localparam int COUNTER_WORD = 16;
   localparam int COEF_WORD = 32;
+
+  localparam logic [31:0] RUN = 32'h0000_0001;
+  localparam logic [31:0] COMMIT = 32'h0000_0004;
+  localparam logic [31:0] RESYNC = 32'h0000_0008;
+  localparam int STAGED_BIT = 5;
+  localparam int CHANGED_BIT = 6;
+  localparam int RESYNC_BIT = 7;
+  localparam logic [31:0] STATUS_FLAGS = 32'h0000_00E0;
 
   localparam int UPDATE_CYCLES = 0;
   localparam int BUBBLE_CYCLES = 1;
@@ -270,18 +279,48 @@ module bpp_tb;
     return shadow[addr[11:2]];
   endfunction
 
+  // coefficients of the committed set, which the next tile takes
+  logic [15:0] force_coef [0:31];
+
   function automatic void shadow_reset();
     for (int i = 0; i < 1024; i++)
       shadow[i] = '0;
     shadow[0] = ID_VALUE;
+    for (int i = 0; i < 32; i++)
+      force_coef[i] = '0;
+  endfunction
+
+  function automatic logic set_register(input logic [11:0] addr);
+    return addr == ADDR_PITCH || addr == ADDR_FOOTPRINT || addr == ADDR_PHASE_RATE || addr == ADDR_READ_SHIFT
+           || (addr >= ADDR_COEF && addr < ADDR_COEF + 12'h080 && addr[1:0] == 2'b00);
   endfunction
 
   function automatic void shadow_write(input logic [11:0] addr, input logic [31:0] value);
     if (write_mask(addr) != 0)
       shadow[addr[11:2]] = value & write_mask(addr);
+    if (set_register(addr))
+      shadow[ADDR_STATUS[11:2]][CHANGED_BIT] = 1'b1;
     if (addr == ADDR_CONTROL && value[1])
       for (int i = 0; i < counter_count; i++)
         shadow[COUNTER_WORD + i] = '0;
+    if (addr == ADDR_CONTROL && value[2]) begin
+      shadow[ADDR_STATUS[11:2]][CHANGED_BIT] = 1'b0;
+      shadow[ADDR_STATUS[11:2]][STAGED_BIT] = 1'b1;
+      for (int i = 0; i < 32; i++)
+        force_coef[i] = shadow[COEF_WORD + i][15:0];
+    end
+    if (addr == ADDR_CONTROL && value[3])
+      shadow[ADDR_STATUS[11:2]][RESYNC_BIT] = 1'b1;
+  endfunction
+
+  // a tile's first entry was taken with no change pending
+  function automatic void shadow_tile_taken();
+    if (!shadow[ADDR_STATUS[11:2]][CHANGED_BIT])
+      shadow[ADDR_STATUS[11:2]][STAGED_BIT] = 1'b0;
+  endfunction
+
+  function automatic logic [31:0] status_flags();
+    return shadow[ADDR_STATUS[11:2]] & STATUS_FLAGS;
   endfunction
 
   // output stream monitor
@@ -298,6 +337,8 @@ module bpp_tb;
   logic out_pending = 1'b0;
   logic [33:0] out_pending_beat = '0;
   longint last_beat_cycle = 0;
+  logic [33:0] last_taken_beat = '0;
+  logic [39:0] last_expected_beat = '0;
   int gap_min = 0;
   int gap_max = 0;
   int held_gap = 0;
@@ -317,7 +358,7 @@ module bpp_tb;
     logic signed [31:0] height;
     pixel = index % TILE_BEATS;
     row = pixel / 32;
-    product = 32'sd1136 * $signed({{16{shadow[COEF_WORD + row][15]}}, shadow[COEF_WORD + row][15:0]});
+    product = 32'sd1136 * $signed({{16{force_coef[row][15]}}, force_coef[row]});
     height = product >>> 12;
     if (height > 32767)
       height = 32767;
@@ -340,6 +381,11 @@ module bpp_tb;
     end
     expected = (expect_mode == 1) ? expect_beats[expect_index] : zero_tile_beat(expect_index);
     pixel = expect_index % TILE_BEATS;
+    if (expect_index > 0 && beat == last_taken_beat && {6'b0, last_taken_beat} == last_expected_beat
+        && expected != last_expected_beat)
+      fail($sformatf("output beat %0d repeats the beat before it, %h", expect_index, beat));
+    last_taken_beat = beat;
+    last_expected_beat = expected;
     if ({6'b0, beat} != expected)
       fail($sformatf("output beat %0d (tile %0d, row %0d, col %0d): expected %h, seen %h", expect_index,
                      expect_index / TILE_BEATS, pixel / 32, pixel % 32, expected[33:0], beat));
@@ -1001,6 +1047,8 @@ module bpp_tb;
 
   task automatic load_case(input string name);
     string folder;
+    int failures_before;
+    failures_before = failures;
     folder = {case_root, "/", name, "/"};
     case_name = name;
     for (int i = 0; i < SCRIPT_DEPTH; i++)
@@ -1045,7 +1093,7 @@ module bpp_tb;
       fail($sformatf("%sexpect.hex does not hold whole tiles followed by its end line", folder));
     if (counts[6] != COUNTS_END)
       fail($sformatf("%scounts.hex does not hold six counts followed by its end line", folder));
-    if (failures != 0) begin
+    if (failures != failures_before) begin
       $display("BENCH FAIL case %s cannot be run", name);
       $finish(0);
     end
@@ -1125,6 +1173,7 @@ module bpp_tb;
               clk_step();
             aligned = 1'b1;
           end
+          8'h06: poll_script(data[43:32], {16'b0, script[pc][79:64]}, data[31:0]);
           8'h05: begin
             ahb_single(1'b0, data[43:32], '0, done, error, rdata);
             if (!script_abort && (!done || error))
@@ -1174,6 +1223,7 @@ module bpp_tb;
     wait_output_done(case_name);
     wait_clk(200);
     wait_idle(case_name);
+    shadow_tile_taken();
     read_counters();
     compare_counts(case_name);
     check_readout_length(case_name, counter_values[READOUT_CYCLES]);
@@ -1185,13 +1235,18 @@ module bpp_tb;
     for (int i = 0; i < 3; i++)
       write_okay(ADDR_COEF + 12'(4 * random_range(0, 31)), random32());
     write_okay(ADDR_READ_SHIFT, random32());
-    write_okay(ADDR_CONTROL, 32'h0000_0001);
+    write_okay(ADDR_CONTROL, RUN | COMMIT);
   endtask
 
   task automatic finish_zero_tile(input string what);
+    logic [31:0] status;
     wait_output_done(what);
     wait_clk(50);
     wait_idle(what);
+    shadow_tile_taken();
+    read_okay(ADDR_STATUS, status);
+    if ((status & STATUS_FLAGS) != status_flags())
+      fail($sformatf("%s: STATUS %h after the tile, expected flags %h", what, status, status_flags()));
     read_counters();
     if (counter_values[UPDATE_CYCLES] != counter_base[UPDATE_CYCLES]
         || counter_values[BUBBLE_CYCLES] != counter_base[BUBBLE_CYCLES]
@@ -1267,27 +1322,32 @@ module bpp_tb;
     start = $realtime;
     hresetn = 1'b0;
     wait_until(start + length);
-    hresetn = 1'b1;
+    fabric_release();
     plan_add(1'b1, NONSEQ, 1'b0, ADDR_ID, 3'd2, '0, 1'b0, 1'b0, '0, '0);
     ahb_execute(1'b1);
     if (!transfers[0].done)
       fail($sformatf("%s: read in the first cycle after the fabric reset not completed", what));
-    else if (!transfers[0].error && transfers[0].rdata != ID_VALUE)
-      fail($sformatf("%s: read of ID in the first cycle after the fabric reset returned %h with OKAY", what,
+    else if (!transfers[0].error)
+      fail($sformatf("%s: read of ID at the first hclk edge after the fabric reset answered OKAY (%h)", what,
                      transfers[0].rdata));
 
-    // the fabric side may take a few cycles to see the core again; the bus stays held until it does
-    transfers[0].error = 1'b1;
-    for (int tries = 0; tries < access_tries && transfers[0].error; tries++) begin
-      transfer_count = 0;
-      plan_add(1'b1, NONSEQ, 1'b0, ADDR_ID, 3'd2, '0, 1'b0, 1'b0, '0, '0);
-      ahb_execute(1'b0);
-    end
-    if (transfers[0].error)
-      fail($sformatf("%s: reads still answered with ERROR %0d tries after the fabric reset", what, access_tries));
+    // the next read ends its address phase at the fourth edge or later
+    transfer_count = 0;
+    plan_add(1'b1, NONSEQ, 1'b0, ADDR_ID, 3'd2, '0, 1'b0, 1'b0, '0, '0);
+    ahb_execute(1'b0);
+    if (!transfers[0].done || transfers[0].error)
+      fail($sformatf("%s: read after the ERROR that followed the fabric reset answered %s", what,
+                     outcome_name(transfers[0].done)));
     else if (transfers[0].rdata != ID_VALUE)
       fail($sformatf("%s: ID read %h after the fabric reset", what, transfers[0].rdata));
     bus_release();
+  endtask
+
+  // hresetn is released just after a rising hclk edge, never asynchronously
+  task automatic fabric_release();
+    @(posedge hclk);
+    #(RELEASE_DELAY);
+    hresetn = 1'b1;
   endtask
 
   // a first reset pulse brings the synchronizers to a known state and the second gives every reset net a
@@ -1300,7 +1360,7 @@ module bpp_tb;
     hresetn = 1'b0;
     wait_until(0.1 + fabric_reset_minimum());
     rst_n = 1'b1;
-    hresetn = 1'b1;
+    fabric_release();
     wait_until($realtime + 2.0 * HCLK_PERIOD + 0.5);
     reset_start = $realtime;
     rst_n = 1'b0;
@@ -1314,10 +1374,10 @@ module bpp_tb;
     if (minimum) begin
       wait_until(reset_start + fabric_reset_minimum());
       rst_n = 1'b1;
-      hresetn = 1'b1;
+      fabric_release();
     end else begin
       wait_until(reset_start + 8.0 * HCLK_PERIOD + random_offset(0.0, 20.0));
-      hresetn = 1'b1;
+      fabric_release();
       wait_until($realtime + random_offset(0.0, 30.0));
       rst_n = 1'b1;
     end
@@ -1351,8 +1411,8 @@ module bpp_tb;
   endtask
 
   // test: a case from its folder
-  task automatic test_case();
-    load_case(test_name);
+  task automatic test_case(input string name);
+    load_case(name);
     power_up(1'b0);
     wait_init_done();
     arm_case_output();
@@ -1362,7 +1422,7 @@ module bpp_tb;
       join_none
     run_script();
     finish_case();
-    if (test_name == "workload") begin
+    if (name == "workload") begin
       real percent;
       if (counter_values[UPDATE_CYCLES] == 0) begin
         fail("workload: UPDATE_CYCLES is 0");
@@ -1374,7 +1434,7 @@ module bpp_tb;
       end
       $display("FIGURE readout_cycles %0d", counter_values[READOUT_CYCLES]);
     end else begin
-      zero_tile({test_name, ", tile after the case"});
+      zero_tile({name, ", tile after the case"});
     end
   endtask
 
@@ -1390,7 +1450,7 @@ module bpp_tb;
 
     power_on();
     wait_until(reset_start + 6.0 * HCLK_PERIOD + random_offset(0.0, 20.0));
-    hresetn = 1'b1;
+    fabric_release();
     wait_hclk(8);
 
     // every access is an ERROR while the core is in reset; IDLE, BUSY and hsel low stay zero-wait OKAY
@@ -1459,7 +1519,7 @@ module bpp_tb;
           2: value = 32'h5555_5555 ^ {32{random32() > 32'h8000_0000}};
           default: value = random32();
         endcase
-        plan_write(rw_register(i), value);
+        plan_write(rw_register(i), i == 0 ? value & ~RESYNC : value);
       end
       for (int i = 0; i < register_count; i++)
         plan_read(rw_register(i));
@@ -1470,9 +1530,10 @@ module bpp_tb;
       plan_write(rw_register(i), 32'(((i - 5) << 11) | ((i - 5) << 3) | 32'h0000_8004) ^ (random32() & 32'hFFFF_0000));
     for (int i = 5; i < register_count; i++)
       plan_read(rw_register(i));
-    plan_write(ADDR_CONTROL, 32'hFFFF_FFFD);
+    plan_write(ADDR_CONTROL, 32'hFFFF_FFF5);
     plan_read(ADDR_CONTROL);
-    plan_write(ADDR_CONTROL, 32'hFFFF_FFFE);
+    plan_read(ADDR_STATUS);
+    plan_write(ADDR_CONTROL, 32'hFFFF_FFF6);
     plan_read(ADDR_CONTROL);
     plan_run("COEF rows and CONTROL");
 
@@ -1589,8 +1650,8 @@ module bpp_tb;
       do
         read_okay(ADDR_STATUS, status);
       while (status[4:3] != 2'd2 && cycle - start < 200);
-      if (status != 32'h0000_0010)
-        fail($sformatf("STATUS %h with two pings held and RUN at 0, expected HELD 2 alone", status));
+      if (status != (32'h0000_0010 | status_flags()))
+        fail($sformatf("STATUS %h with two pings held and RUN at 0, expected %h", status, 32'h0000_0010 | status_flags()));
     end
     fork
       send_empty_ping(1'b1, 1);
@@ -1600,7 +1661,7 @@ module bpp_tb;
           if (s_axis_tready)
             fail("s_axis_tready high while both halves hold pings and RUN is 0");
         end
-        write_okay(ADDR_CONTROL, 32'h0000_0001);
+        write_okay(ADDR_CONTROL, RUN | COMMIT);
         do
           read_okay(ADDR_STATUS, status);
         while (!status[2] && expect_index < TILE_BEATS);
@@ -1635,7 +1696,7 @@ module bpp_tb;
           ready_watch = 1'b0;
           if (beats_sent < sent + 513) begin
             fail("a header after an incomplete ping was held back with one ping held and RUN at 0");
-            write_okay(ADDR_CONTROL, 32'h0000_0001);
+            write_okay(ADDR_CONTROL, RUN | COMMIT);
           end
         end
       join
@@ -1646,15 +1707,15 @@ module bpp_tb;
       do
         read_okay(ADDR_STATUS, status);
       while (status[4:3] != 2'd2 && cycle - start < 200);
-      if (status != 32'h0000_0010)
-        fail($sformatf("STATUS %h after a held ping and the ping that dropped an incomplete one, expected HELD 2 alone",
-                       status));
+      if (status != (32'h0000_0010 | status_flags()))
+        fail($sformatf("STATUS %h after a held ping and the ping that dropped an incomplete one, expected %h",
+                       status, 32'h0000_0010 | status_flags()));
     end
     read_okay(counter_address(MALFORMED_COUNT), value);
     if (value != counter_base[MALFORMED_COUNT] + 1)
       fail($sformatf("MALFORMED_COUNT %0d after a header that dropped an incomplete ping, expected %0d", value,
                      counter_base[MALFORMED_COUNT] + 1));
-    write_okay(ADDR_CONTROL, 32'h0000_0001);
+    write_okay(ADDR_CONTROL, RUN | COMMIT);
     counter_base[PING_COUNT] += 1;
     counter_base[MALFORMED_COUNT] += 1;
     finish_zero_tile("header after an incomplete ping");
@@ -1801,7 +1862,7 @@ module bpp_tb;
         hresetn = 1'b0;
         wait_until(start + fabric_reset_minimum());
         rst_n = 1'b1;
-        hresetn = 1'b1;
+        fabric_release();
         core_restart_offer(!engine_busy);
       end
     join
@@ -1846,7 +1907,7 @@ module bpp_tb;
     completed = transfers[0].done;
     error = transfers[0].error;
     wait_until(start + fabric_reset_minimum());
-    hresetn = 1'b1;
+    fabric_release();
     transfer_count = 0;
     plan_add(1'b1, NONSEQ, 1'b0, addr, 3'd2, '0, 1'b0, 1'b0, '0, '0);
     ahb_execute(1'b1);
@@ -1855,6 +1916,8 @@ module bpp_tb;
     first_data = transfers[0].rdata;
     if (!first_done)
       fail({what, ": read in the first cycle after the reset not completed"});
+    else if (!first_error)
+      fail({what, ": read at the first hclk edge after the reset answered OKAY"});
     bus_release();
     wait_core_access();
     read_okay(addr, seen);
@@ -1939,7 +2002,8 @@ module bpp_tb;
           hresetn = 1'b0;
         wait_until(start + (both ? fabric_reset_minimum() : core_reset_minimum()));
         rst_n = 1'b1;
-        hresetn = 1'b1;
+        if (both)
+          fabric_release();
         core_restart_offer(1'b1);
       end
     join
@@ -2014,7 +2078,7 @@ module bpp_tb;
     test_mode = 1'b1;
     power_on();
     wait_until(reset_start + fabric_reset_minimum());
-    hresetn = 1'b1;
+    fabric_release();
 
     // s_axis_tready rises at the first clk edge after the release, with no synchronizer delay
     for (int i = 0; i < 4; i++) begin
@@ -2041,7 +2105,7 @@ module bpp_tb;
       start = $realtime;
       hresetn = 1'b0;
       wait_until(start + fabric_reset_minimum() + random_offset(0.0, 20.0));
-      hresetn = 1'b1;
+      fabric_release();
       wait_hclk(FABRIC_RELEASE_EDGES - 1);
       plan_add(1'b1, NONSEQ, 1'b0, ADDR_ID, 3'd2, '0, 1'b0, 1'b0, '0, '0);
       ahb_execute(1'b1);
@@ -2087,7 +2151,7 @@ module bpp_tb;
     scan_in = '0;
     wait_until(reset_start + fabric_reset_minimum());
     rst_n = 1'b1;
-    hresetn = 1'b1;
+    fabric_release();
     script_abort = 1'b0;
     wait_init_done();
     check_registers("registers after the scan shift");
@@ -2118,6 +2182,8 @@ module bpp_tb;
     join
     finish_zero_tile("tile run");
   endtask
+
+  `include "bpp_review.svh"
 
   // main
   initial begin
@@ -2157,13 +2223,36 @@ module bpp_tb;
       end
     join_none
 
-    case (test_name)
-      "ahb": test_ahb();
-      "resets": test_resets();
-      "scan": test_scan();
-      "tiles": test_tiles();
-      default: test_case();
-    endcase
+    // a comma-separated list runs its tests one after the other, each from a power-up
+    begin
+      string rest;
+      string item;
+      int split;
+      rest = test_name;
+      while (rest.len() > 0) begin
+        split = rest.len();
+        for (int i = 0; i < rest.len(); i++)
+          if (rest[i] == ",") begin
+            split = i;
+            break;
+          end
+        item = rest.substr(0, split - 1);
+        rest = split < rest.len() ? rest.substr(split + 1, rest.len() - 1) : "";
+        $display("test %s", item);
+        case (item)
+          "ahb": test_ahb();
+          "resets": test_resets();
+          "scan": test_scan();
+          "tiles": test_tiles();
+          "drain": test_drain();
+          "release": test_release();
+          "sets": test_sets();
+          "resync": test_resync();
+          "cut": test_cut();
+          default: test_case(item);
+        endcase
+      end
+    end
 
     wait_clk(20);
     $display("%0d tiles taken with m_axis_tready held high, one beat every %0d cycles", held_tiles, held_gap);
