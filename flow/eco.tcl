@@ -9,20 +9,16 @@ source $::env(FLOW_DIR)/rc.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 
 # extracted parasitics of the routed block, as sign-off reads them
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(EXTRACT_RULES)
-write_spef $out/6_eco_start.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $out/6_eco_start.spef
+  read_spef -corner $corner $::env(IN_SPEF)
 }
 puts "eco start: setup [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
 
 # the last slew and hold misses, with fill taken out so that new cells find room
 remove_fillers
 global_route -start_incremental
-# the SRAM views allow 0.476 ns of input slew at the typical corner, less than at the slow corner that repair reads
-set_max_transition 0.42 [get_pins -of_objects [get_cells [lmap inst [find_macros] { $inst getName }]] -filter "direction == input"]
 repair_design
+source $::env(FLOW_DIR)/sram_slew.tcl
 repair_timing -hold -hold_margin 0.04 -max_buffer_percent 2
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/6_eco_congestion.rpt

@@ -25,9 +25,8 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair, then a fresh route of every net
-# the SRAM views allow 0.476 ns of input slew at the typical corner, less than at the slow corner that repair reads
-set_max_transition 0.42 [get_pins -of_objects [get_cells [lmap inst [find_macros] { $inst getName }]] -filter "direction == input"]
 repair_design
+source $::env(FLOW_DIR)/sram_slew.tcl
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 100
 repair_timing -hold -hold_margin 0.08 -max_buffer_percent 3
 detailed_placement
