@@ -137,9 +137,9 @@ def case_sets(stages):
     tile_b = [(12, 0, 31), (20, 0, 31)]
     gap = 1500
 
-    def send(build, pings):
+    def send(build, pings, ends=True):
         for index, (centre, first, last) in enumerate(pings):
-            standard_ping(build, scene, centre, first, last, last=int(index == len(pings) - 1))
+            standard_ping(build, scene, centre, first, last, last=int(ends and index == len(pings) - 1))
             build.idle(gap)
 
     alone = []
@@ -157,7 +157,7 @@ def case_sets(stages):
     scene = standard_scene(91)
     build = SetBuilder()
     build.setup(*SET_ONE)
-    send(build, tile_a[:1])
+    send(build, tile_a[:1], ends=False)
     build.poll(model.REG_STATUS, STATUS_STAGED, 0)
     build.write_set(*SET_TWO)
     build.write(model.REG_CONTROL, RUN | COMMIT)

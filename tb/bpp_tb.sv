@@ -1191,8 +1191,10 @@ module bpp_tb;
     end
   end
 
+  // the beat index restarts here, so that a trigger forked beside the script never sees the last script's count
   task automatic run_script();
     script_done = 1'b0;
+    script_beat_index = 0;
     script_request = 1'b1;
     wait (!script_request);
   endtask
