@@ -134,7 +134,7 @@ cts: $(BUILD)/6_cts.odb cts-reports
 
 # 7 global route with timing and antenna repair; overflow stops the run
 $(STAMPS)/groute.hash: FORCE $(BUILD)/6_cts.odb
-	$(call stamp,$(BUILD)/6_cts.odb $(FLOW)/groute.tcl $(FLOW)/sram_slew.tcl $(FLOW)/bpp_func.sdc $(FLOW_COMMON))
+	$(call stamp,$(BUILD)/6_cts.odb $(FLOW)/groute.tcl $(FLOW)/slew_repair.tcl $(FLOW)/bpp_func.sdc $(FLOW_COMMON))
 
 $(BUILD)/6_groute.odb: $(STAMPS)/groute.hash
 	$(call run,groute,$(FLOW_ENV) IN_ODB=$(BUILD)/6_cts.odb $(OPENROAD) -no_init -exit $(FLOW)/groute.tcl)
@@ -160,7 +160,7 @@ route: $(BUILD)/6_route.odb
 
 # 9 scripted ECO on the routed database, timed on extracted parasitics: the last slew and hold misses
 $(STAMPS)/eco.hash: FORCE $(BUILD)/6_route.odb
-	$(call stamp,$(BUILD)/6_route.odb $(FLOW)/extract.tcl $(FLOW)/eco.tcl $(FLOW)/sram_slew.tcl $(FLOW)/bpp_func.sdc $(FLOW_COMMON))
+	$(call stamp,$(BUILD)/6_route.odb $(FLOW)/extract.tcl $(FLOW)/eco.tcl $(FLOW)/slew_repair.tcl $(FLOW)/bpp_func.sdc $(FLOW_COMMON))
 
 $(BUILD)/6_eco.odb: $(STAMPS)/eco.hash
 	$(call run,eco_extract,$(FLOW_ENV) IN_ODB=$(BUILD)/6_route.odb EXTRACT_RULES=$(EXTRACT_RULES) OUT_SPEF=$(BUILD)/6_route.spef $(OPENROAD) -no_init -exit $(FLOW)/extract.tcl)
@@ -298,3 +298,8 @@ clock-check-fails:
 	  echo "clock-check-fails: the report over the targets passed"; exit 1; \
 	else echo "clock-check-fails: failed as it must"; fi
 include mk/checks.mk
+
+# from a clean checkout to GDS and views, then the sign-off command and the project's own checks
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh

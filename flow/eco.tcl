@@ -7,6 +7,7 @@ read_sdc $::env(SDC_FUNC)
 set_dont_use $resize_dont_use
 source $::env(FLOW_DIR)/rc.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+set block [ord::get_db_block]
 
 # extracted parasitics of the routed block, as sign-off reads them
 foreach corner {slow fast} {
@@ -14,17 +15,47 @@ foreach corner {slow fast} {
 }
 puts "eco start: setup [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
 
+# every placed cell is locked, so that legalization moves only the cells that the repair adds or resizes;
+# a moved clock trunk buffer otherwise keeps its old wires and is left open
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+}
+
 # the last slew and hold misses, with fill taken out so that new cells find room
 remove_fillers
 global_route -start_incremental
 repair_design
-source $::env(FLOW_DIR)/sram_slew.tcl
+source $::env(FLOW_DIR)/slew_repair.tcl
 repair_timing -hold -hold_margin 0.04 -max_buffer_percent 2
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/6_eco_congestion.rpt
 
-# only the nets that the repair touched have no wires, and the router takes them
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} { continue }
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  lappend changed $inst
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+
+# nets on new and resized cells are routed again from scratch
+set rerouted 0
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} { continue }
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "eco: [llength $changed] new or resized cells, $rerouted nets routed again"
+global_route -end_incremental -congestion_report_file $out/6_eco_congestion.rpt
 detailed_route -output_drc $out/6_eco_drc.rpt -drc_report_iter_step 0 -verbose 1
+
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect

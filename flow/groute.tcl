@@ -26,7 +26,7 @@ report_worst_slack -min
 
 # repair, then a fresh route of every net
 repair_design
-source $::env(FLOW_DIR)/sram_slew.tcl
+source $::env(FLOW_DIR)/slew_repair.tcl
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 100
 repair_timing -hold -hold_margin 0.08 -max_buffer_percent 3
 detailed_placement

@@ -1,16 +1,33 @@
-# SRAM inputs: the typical view allows 0.476 ns of slew, less than the slow view that repair reads, so an input
-# whose slew at the slow corner exceeds sram_slew_limit gets a buffer beside the pin
+# slew the resizer leaves: it sees no parasitics for routed nets read from a SPEF, and the SRAM views allow less
+# input slew at the typical corner (0.476 ns) than at the slow corner that it reads
+
+# SRAM inputs over the typical limit, with margin for the corner ratio, get a buffer beside the pin
 set sram_slew_limit 0.45
-set sram_buffers 0
+set slew_buffers 0
 foreach inst [find_macros] {
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} { continue }
     set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
     if {[get_property $pin slew_max] <= $sram_slew_limit} { continue }
     lassign [$iterm getAvgXY] found x y
-    incr sram_buffers
-    insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_4 -buffer_name sram_input$sram_buffers \
-      -net_name sram_input${sram_buffers}_net -location [list [dbu_to_micron $x] [dbu_to_micron $y]]
+    incr slew_buffers
+    insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_4 -buffer_name slew_repair$slew_buffers \
+      -net_name slew_repair${slew_buffers}_net -location [list [dbu_to_micron $x] [dbu_to_micron $y]]
   }
 }
-puts "sram_slew: $sram_buffers SRAM inputs buffered"
+
+# data nets whose driver slew comes near the slow limit (2.507 ns) get a strong buffer beside the driver
+set data_slew_limit 2.0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} { continue }
+  set driver ""
+  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+  if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} { continue }
+  set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  if {[get_property $pin slew_max] <= $data_slew_limit} { continue }
+  lassign [$driver getAvgXY] found x y
+  incr slew_buffers
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_8 -buffer_name slew_repair$slew_buffers \
+    -net_name slew_repair${slew_buffers}_net -location [list [dbu_to_micron $x] [dbu_to_micron $y]]
+}
+puts "slew_repair: $slew_buffers buffers"
