@@ -15,6 +15,9 @@ foreach corner {slow fast} {
 }
 puts "eco start: setup [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
 
+# fill out first, so that new cells find room
+remove_fillers
+
 # every placed cell is locked, so that legalization moves only the cells that the repair adds or resizes;
 # a moved clock trunk buffer otherwise keeps its old wires and is left open
 set masters [dict create]
@@ -23,11 +26,11 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
 
-# the last slew and hold misses, with fill taken out so that new cells find room
-remove_fillers
+# the last slew, setup and hold misses
 global_route -start_incremental
 repair_design
 source $::env(FLOW_DIR)/slew_repair.tcl
+repair_timing -setup -setup_margin 0.02 -max_passes 50
 repair_timing -hold -hold_margin 0.04 -max_buffer_percent 2
 
 set changed {}

@@ -16,8 +16,9 @@ foreach inst [find_macros] {
   }
 }
 
-# data nets whose driver slew comes near the slow limit (2.507 ns) get a strong buffer beside the driver
-set data_slew_limit 2.0
+# data nets whose driver slew passes 1.2 ns get a strong buffer beside the driver; such a drive-1 gate on a long
+# wire met the slow limit (2.507 ns) and still took 1.9 ns of a cycle
+set data_slew_limit 1.2
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} { continue }
   set driver ""
