@@ -282,7 +282,10 @@ TopMetal1 straps, which the chip's TopMetal2 grid joins from above. No signal or
 
 Static IR drop must stay within 3% on each rail. It is computed with feed points where the chip's TopMetal2
 straps cross the block's TopMetal1 straps, so the figure covers the block's own grid, and the drop of the chip's
-grid adds to it.
+grid adds to it. The chip's straps are taken to run east-west in VDD and VSS pairs at a 200 um pitch, VDD at
+50 um from the block's south edge and VSS 100 um above each VDD strap, which gives 216 feed points on each net.
+``scripts/power_sources.tcl`` writes these points into the ``[power]`` table of ``signoff/bpp.toml`` from the
+power grid, and must be run again if the outline changes.
 
 Timing budget
 -------------
