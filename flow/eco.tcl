@@ -55,6 +55,13 @@ foreach inst $changed {
     incr rerouted
   }
 }
+# the trunk and H-tree nets are routed again whole as well: the router took them up in part and left one load
+# of the centre tap open
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} { continue }
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
+}
 puts "eco: [llength $changed] new or resized cells, $rerouted nets routed again"
 global_route -end_incremental -congestion_report_file $out/6_eco_congestion.rpt
 detailed_route -output_drc $out/6_eco_drc.rpt -drc_report_iter_step 0 -verbose 1
