@@ -31,7 +31,7 @@ global_route -start_incremental
 repair_design
 source $::env(FLOW_DIR)/slew_repair.tcl
 repair_timing -setup -setup_margin 0.02 -max_passes 50
-repair_timing -hold -hold_margin 0.04 -max_buffer_percent 2
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 2
 
 set changed {}
 foreach inst [$block getInsts] {
