@@ -273,7 +273,6 @@ picture-routed: $(BUILD)/6_final.gds
 
 # hand-off views: GDS, LEF, Liberty for each corner (a session each), netlist, SPEF, SDC and the cell-list report
 HANDOFF := build/handoff
-VIEW_CORNERS := slow typ fast
 
 $(STAMPS)/handoff.hash: FORCE $(BUILD)/6_final.gds
 	$(call stamp,$(BUILD)/6_final.odb $(BUILD)/6_final.gds $(FLOW)/handoff.tcl $(FLOW)/bpp_func.sdc $(FLOW_COMMON))
@@ -281,8 +280,9 @@ $(STAMPS)/handoff.hash: FORCE $(BUILD)/6_final.gds
 $(HANDOFF)/$(TOP).lef: $(STAMPS)/handoff.hash $(KIT)/subset.txt
 	@mkdir -p $(HANDOFF)
 	$(call run,handoff_views,$(FLOW_ENV) IN_ODB=$(BUILD)/6_final.odb EXTRACT_RULES=$(EXTRACT_RULES) VIEW_DIR=$(HANDOFF) VIEW_KIND=views VIEW_CORNER=slow $(OPENROAD) -no_init -exit $(FLOW)/handoff.tcl)
-	$(foreach corner,$(VIEW_CORNERS),$(call run,handoff_liberty_$(corner),$(FLOW_ENV) IN_ODB=$(BUILD)/6_final.odb EXTRACT_RULES=$(EXTRACT_RULES) VIEW_DIR=$(HANDOFF) VIEW_KIND=liberty VIEW_CORNER=$(corner) $(OPENROAD) -no_init -exit $(FLOW)/handoff.tcl)
-	)
+	$(call run,handoff_liberty_slow,$(FLOW_ENV) IN_ODB=$(BUILD)/6_final.odb VIEW_DIR=$(HANDOFF) VIEW_KIND=liberty VIEW_CORNER=slow $(OPENROAD) -no_init -exit $(FLOW)/handoff.tcl)
+	$(call run,handoff_liberty_typ,$(FLOW_ENV) IN_ODB=$(BUILD)/6_final.odb VIEW_DIR=$(HANDOFF) VIEW_KIND=liberty VIEW_CORNER=typ $(OPENROAD) -no_init -exit $(FLOW)/handoff.tcl)
+	$(call run,handoff_liberty_fast,$(FLOW_ENV) IN_ODB=$(BUILD)/6_final.odb VIEW_DIR=$(HANDOFF) VIEW_KIND=liberty VIEW_CORNER=fast $(OPENROAD) -no_init -exit $(FLOW)/handoff.tcl)
 	cp $(BUILD)/6_final.gds $(HANDOFF)/$(TOP).gds
 	$(CHECK_CELLS) $(BUILD)/6_final.v > $(HANDOFF)/$(TOP)_cells.txt
 
