@@ -28,7 +28,8 @@ foreach inst [$block getInsts] {
 
 # the last slew, setup and hold misses
 global_route -start_incremental
-repair_design
+# no repair_design here: it counts antenna diodes as fanout, and its buffers on the routed cfg_read_shift tree,
+# placed without parasitics, cost that path 0.7 ns
 source $::env(FLOW_DIR)/slew_repair.tcl
 repair_timing -setup -setup_margin 0.02 -max_passes 50
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 2
