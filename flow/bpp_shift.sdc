@@ -55,8 +55,9 @@ set bridge_request [get_cells {u_ahb_bridge.request$* u_ahb_bridge.register_*}]
 # functional crossing paths keep the bound of the functional mode, and no chain links the two clocks
 # the bound ends at registers, so that a chain's last flop keeps the scan_out budget
 set_max_delay 8.0 -ignore_clock_latency -from $bridge_request -to [all_registers -clock core_clk]
-# request and held buses have no hold requirement in the other clock; they also reach core clock-gate enables, which scan_en holds open in shift
-set_false_path -hold -from $bridge_request -to [get_clocks core_clk]
+# request and held buses have no hold requirement in the other clock, at its registers and at the register
+# groups' clock-gate enables, which scan_en holds open in shift; scan_out keeps its hold check
+set_false_path -hold -from $bridge_request -to [concat [all_registers -clock core_clk] [get_pins {u_regs.*/GATE}]]
 
 # register bridge, core_clk to fabric_clk
 set bridge_acknowledge [get_cells {u_ahb_bridge.acknowledge$* u_ahb_bridge.read_data*}]
