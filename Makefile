@@ -158,13 +158,16 @@ $(BUILD)/6_route.odb: $(STAMPS)/route.hash
 
 route: $(BUILD)/6_route.odb
 
-# 9 scripted ECO on the routed database, timed on extracted parasitics: the last slew and hold misses
+# 9 scripted ECO on the routed database in two rounds, each timed on extracted parasitics: the last slew, setup and
+# hold misses; the second round sees the first round's cells with their wires
 $(STAMPS)/eco.hash: FORCE $(BUILD)/6_route.odb
 	$(call stamp,$(BUILD)/6_route.odb $(FLOW)/extract.tcl $(FLOW)/eco.tcl $(FLOW)/slew_repair.tcl $(FLOW)/bpp_func.sdc $(FLOW_COMMON))
 
 $(BUILD)/6_eco.odb: $(STAMPS)/eco.hash
 	$(call run,eco_extract,$(FLOW_ENV) IN_ODB=$(BUILD)/6_route.odb EXTRACT_RULES=$(EXTRACT_RULES) OUT_SPEF=$(BUILD)/6_route.spef $(OPENROAD) -no_init -exit $(FLOW)/extract.tcl)
-	$(call run,eco,$(FLOW_ENV) IN_ODB=$(BUILD)/6_route.odb IN_SPEF=$(BUILD)/6_route.spef $(OPENROAD) -no_init -exit $(FLOW)/eco.tcl)
+	$(call run,eco,$(FLOW_ENV) IN_ODB=$(BUILD)/6_route.odb IN_SPEF=$(BUILD)/6_route.spef OUT_ODB=$(BUILD)/6_eco1.odb $(OPENROAD) -no_init -exit $(FLOW)/eco.tcl)
+	$(call run,eco2_extract,$(FLOW_ENV) IN_ODB=$(BUILD)/6_eco1.odb EXTRACT_RULES=$(EXTRACT_RULES) OUT_SPEF=$(BUILD)/6_eco1.spef $(OPENROAD) -no_init -exit $(FLOW)/extract.tcl)
+	$(call run,eco2,$(FLOW_ENV) IN_ODB=$(BUILD)/6_eco1.odb IN_SPEF=$(BUILD)/6_eco1.spef OUT_ODB=$(BUILD)/6_eco.odb $(OPENROAD) -no_init -exit $(FLOW)/eco.tcl)
 
 eco: $(BUILD)/6_eco.odb
 

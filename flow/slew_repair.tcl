@@ -31,4 +31,22 @@ foreach net [[ord::get_db_block] getNets] {
   insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_8 -buffer_name slew_repair$slew_buffers \
     -net_name slew_repair${slew_buffers}_net -location [list [dbu_to_micron $x] [dbu_to_micron $y]]
 }
-puts "slew_repair: $slew_buffers buffers"
+
+# clock leaf nets: a sink slew over 0.175 ns at the slow corner is about 0.15 ns at the typical one, the limit, so
+# such a net's buffer takes the next drive up
+set clock_resized 0
+set next_drive {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set resized {}
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= 0.175} { continue }
+  set driver ""
+  foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || [$driver getName] in $resized || ![dict exists $next_drive [[$driver getMaster] getName]]} { continue }
+  replace_cell [get_cells [$driver getName]] [dict get $next_drive [[$driver getMaster] getName]]
+  lappend resized [$driver getName]
+  incr clock_resized
+}
+puts "slew_repair: $slew_buffers buffers, $clock_resized clock buffers resized"
