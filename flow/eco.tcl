@@ -65,19 +65,6 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $changed] new or resized cells, $rerouted nets routed again"
 global_route -end_incremental -congestion_report_file $out/[file rootname [file tail $::env(OUT_ODB)]]_congestion.rpt
-# nets that the repair rerouted can break antenna rules again: diodes go in, and their nets are routed again
-repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
-set diodes 0
-foreach inst [$block getInsts] {
-  if {[dict exists $masters [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_antennanp"} { continue }
-  incr diodes
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} { continue }
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: $diodes antenna diodes"
 detailed_route -output_drc $out/[file rootname [file tail $::env(OUT_ODB)]]_drc.rpt -drc_report_iter_step 0 -verbose 1
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
