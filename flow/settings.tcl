@@ -62,6 +62,7 @@ set resize_dont_use {sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_lgcp_1 
 set place_density 0.60
 set global_place_mode {-timing_driven}
 set port_buffer sg13g2_buf_4
+# the shortest delay cell left a scan output 0.007 ns short of shift hold at the fast corner
 set scan_port_delay sg13g2_dlygate4sd3_1
 set timing_derate 0.05
 
