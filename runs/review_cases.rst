@@ -75,8 +75,10 @@ before the fabric synchronizer has released. No functional test can see that cha
 Mutants
 -------
 
-29 of 30 mutants were caught overall and 17 of 20 among control mutants, with coverage at 99.76% of lines and
-99.50% of branches. The survivors are listed with the reason each was not caught.
+With the tile run shortened to 48 tiles, 29 of 30 mutants were caught overall and 17 of 20 among control mutants.
+The whole sign-off run at ``450d95f``, with 128 tiles, caught 29 of 30 and 18 of 20, and mutant 107 was caught
+there. Coverage is 99.76% of lines and 99.50% of branches in both. The survivors are listed with the reason each
+was not caught.
 
 .. list-table::
    :header-rows: 1
@@ -96,8 +98,8 @@ Mutants
        cycle. This was read in the RTL, not tested.
    * - 107
      - bit 7 of ``TILE_COUNT`` held at 0 after a clear
-     - Survived only with the tile run shortened to 48 tiles; the bench was restored to 128 tiles, which reach
-       bit 7.
+     - Survived only with the tile run shortened to 48 tiles. The bench was restored to 128 tiles, which reach
+       bit 7, and the whole sign-off run caught it.
    * - 110
      - the outside flag ignored in the read enable of ``bpp_interp``
      - The unit then reads the segment for pixels outside it, and discards the data by the same flag, so no

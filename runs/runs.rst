@@ -67,8 +67,19 @@ uncertainty, placement parasitics and ideal clocks, except in the routed row. Ar
      - 0 (router)
      - see record
      - *Routed trial*
+   * - full pass, ``make signoff`` from a clean clone
+     - ``450d95f``
+     - GDS, views, whole sign-off
+     - +0.624 (sign-off, all corners)
+     - 0.0
+     - -0.049 (fast)
+     - 0
+     - 0 (router), DRC pass
+     - 1,131,800
+     - *Full pass*
 
 The first three rows were run in a working tree whose flow scripts were ahead of the named commit. The fourth row
 was run by the test command on a clean clone of ``89da436`` and repeated exactly on ``2de345d``. The last row
 is the routed database built at ``4b0964e``, timed by ``signoff run --only timing``. Before the routed row, hold
-is before any hold repair, so it is mostly the SRAM input budget.
+is before any hold repair, so it is mostly the SRAM input budget. The full pass row is the whole ``make signoff``
+run; its cell area is the standard-cell area of the final layout as the sign-off command reports it.
