@@ -9,4 +9,5 @@ SG13G2 at 118 MHz.
 
    specification
    interface
+   integration
    design_review

@@ -5,7 +5,7 @@ Specification
 It takes range-compressed pings of two vertically separated receiver channels and backprojects each ping into a
 32 x 32 pixel complex tile for each channel. When the last ping of a tile is in, it reads both tiles, forms the
 interferogram and streams height and magnitude. The block is placed and routed flat on IHP SG13G2 with the
-yield-approved cell subset, at 118 MHz, and holds about 32,000 cells and eight SRAM macros.
+yield-approved cell subset, at 118 MHz, and holds eight SRAM macros and a planned 52,700 cells (see *Size*).
 
 The chip carries two engines, one for each side of the swath. Each engine takes its 64-bit input stream from the
 pulse compressor and delivers its 32-bit output stream to the mosaic writer. Both neighbours run on the core clock
@@ -73,9 +73,38 @@ The cell counts are the plan's first estimates and count both instances of a dup
 cells in all). Measured cell counts and areas per unit are kept in the run records (``runs/``), from the first
 synthesis on.
 
-The parameter ``CORDIC_STAGES`` sets the number of CORDIC iterations unrolled in ``bpp_cordic``. It is 12, and 6
-to 12 are allowed. It moves the size more than any other parameter, and it sets the readout length (see *Tile
-banking and readout*).
+The parameter ``CORDIC_STAGES`` sets the number of CORDIC iterations unrolled in ``bpp_cordic``. Values from 6 to
+12 are allowed, and the block is built at 6, the value that ``bpp`` sets and synthesis keeps. It moves the size
+more than any other parameter, and it sets the readout length (see *Tile banking and readout*).
+
+Size
+----
+
+Cells are counted as the sign-off's size check counts them, without buffers and tie cells. The first estimate was
+about 32,000 cells, and the frozen synthesis came out above it by about 65%. The planned size is therefore
+corrected to 52,700 cells, the figure that the block's limits give as ``cells``. The measured row below is the one place for the measured count. A synthesis
+change may change it, and the row then takes the new figure with the run that made it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 16 40
+
+   * - size
+     - cells
+     - flops
+     - source
+   * - first estimate
+     - about 32,000 (33,300 by unit)
+     - about 3,700 named registers
+     - the plan's estimates in the table above
+   * - planned
+     - 52,700
+     -
+     - the block's limits (``cells``)
+   * - measured
+     - 52,669, with 5,170 tie cells counted apart
+     - 7,621
+     - synthesis of the frozen RTL (``c70a6f9``) at ``CORDIC_STAGES`` 6, ``make signoff`` at ``450d95f``
 
 Backprojection pipeline
 -----------------------
@@ -195,7 +224,10 @@ and tie cells (7.26 um2) for about 1,700 tied macro pins. The first outline foll
      - 2,210 x 1,660 um
 
 The flop count is the uncertain term, because the units name about 3,700 registers before they are pipelined for
-the clock. The outline is recomputed from each synthesis until RTL freeze and then fixed.
+the clock. The outline is recomputed from each synthesis until RTL freeze and then fixed. At RTL freeze
+(``c70a6f9``) it was fixed at 2,367.36 x 1,776.60 um, with a core of 2,347.20 x 1,753.92 um and a starting
+utilization of 0.5193 (``make signoff`` at ``450d95f``). The pair positions and pin spans below are derived for
+the first outline. The built ones follow from the fixed outline by the same rules and are given in *Integration*.
 
 The macros stand in four pairs. In each pair the even bank (orientation N, pins down) sits above the odd bank
 (orientation FS, pins up), so both pin rows face one shared pin channel 120 um high and bit i of both banks lies
@@ -403,7 +435,7 @@ skew                        ``make clock-check``  at most 0.6 ns over every flop
 modes                       ``signoff``,          ``func`` and ``shift``, full scan, clock gating
                             ``make scan-sim``
 outline                     own script            4:3 rectangle at 52% starting utilization, fixed at RTL
-                                                  freeze
+                                                  freeze at 2,367.36 x 1,776.60 um
 pin sides                   own script            input stream west, output stream east, AHB-Lite south,
                                                   clock at the north midpoint
 layers                      ``signoff``,          signals on Metal1 to Metal5, grid on Metal5 and
@@ -414,6 +446,6 @@ cell subset                 own script            zero instances outside the sub
 peak throughput             bench                 one pixel update of both channels per cycle
 bank-conflict stalls        bench                 at most 10% of update cycles on the sustained workload
                                                   (``conflict_stall_pct``)
-readout length              bench                 2,048 cycles at 12 CORDIC stages, 4,096 at 6 to 11
-                                                  (``readout_cycles``)
+readout length              bench, goal           at most 4,096 cycles (``bench_readout_cycles``) at the
+                                                  built 6 CORDIC stages, as 6 to 11 give; 2,048 at 12
 =========================== ===================== ======================================================

@@ -2,8 +2,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# ceiling: twice the planned 32,000 cells
-cells = 64000
+# planned size: the first estimate of about 32,000 cells, corrected to the frozen synthesis at CORDIC_STAGES 6
+# (52,669 cells without tie cells), the stage count nearest the first estimate
+cells = 52700
 
 [timing]
 # crossings and reset releases
@@ -75,3 +76,14 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "bench_conflict_stall_pct"
 max = 10
+
+# tile readout at CORDIC_STAGES 6 (2,048 cycles at 12)
+[[goal]]
+figure = "bench_readout_cycles"
+max = 4096
+
+# outline fixed at RTL freeze: 4:3 at 52% starting utilization, 2,367.36 x 1,776.60 um
+[[goal]]
+figure = "die_area_um2"
+min = 4205800
+max = 4205900

@@ -1,0 +1,487 @@
+Integration
+===========
+
+``bpp`` is delivered as a hard block for a chip that carries two engines, one for each side of the swath. Each
+instance is a flat layout with eight SRAM macros, signal pins on Metal3 and Metal4 at the outline, and its supply
+on TopMetal1 straps that the chip's TopMetal2 grid joins from above. This chapter gives what the top level needs
+to place, connect, time and check the block. Unless a figure names another run, it comes from ``make signoff``
+at ``450d95f`` (run record *Full pass*).
+
+Views
+-----
+
+``make handoff`` writes the views under ``build/handoff`` from the final database ``6_final.odb``. The abstract,
+netlist, SDC and SPEF are written in one OpenROAD session, and the Liberty model of each corner in a session of
+its own, so that no model takes another corner's delays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - view
+     - file
+     - how it is built
+   * - layout
+     - ``bpp.gds``
+     - ``6_final.gds`` as ``make finish`` streams it with KLayout from ``6_final.def``, the kit's standard-cell
+       GDS and the two SRAM GDS files
+   * - abstract
+     - ``bpp.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``: outline, signal pins, ``VDD`` and ``VSS`` on TopMetal1,
+       and an obstruction over the whole outline on Metal1 to TopMetal1
+   * - Liberty
+     - ``bpp_slow.lib``, ``bpp_typ.lib``, ``bpp_fast.lib``
+     - ``write_timing_model`` from the functional SDC and ``bpp.spef``, one session per corner (slow 1.08 V
+       125 C, typical 1.20 V 25 C, fast 1.32 V -40 C)
+   * - netlist
+     - ``bpp.v``
+     - ``write_verilog`` of the final database, flat, with fill, tie and antenna cells and without supply pins
+   * - parasitics
+     - ``bpp.spef``
+     - ``extract_parasitics`` with the kit's OpenRCX rules (``IHP_rcx_patterns.rules``)
+   * - constraints
+     - ``bpp_func.sdc``
+     - ``write_sdc`` after ``flow/bpp_func.sdc`` is read on the routed block, so every port delay is written
+       against the register that the SDC chose as its reference
+   * - cell list
+     - ``bpp_cells.txt``
+     - ``scripts/check_cells.py`` on ``6_final.v``: instances outside the cell subset (0)
+
+The SPEF, the SDC and the check of the views are not settled. The flow at this revision writes one SPEF, from the
+kit's rules, which are nominal only, and every Liberty corner reads it, while the sign-off takes slow and fast RC
+as the nominal capacitance times 1.12 and 0.88. It writes the SDC of ``func`` only, so no view models ``shift``. A
+SPEF for each corner, an SDC for each mode and a check that compares each Liberty model with the routed block at
+its corner are being added to ``make handoff``. Until they have been through a whole run, the slow and fast
+Liberty models rest on nominal RC and no view has been compared with the block.
+
+Some figures rest on typical-only or abstract SRAM models and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - figure
+     - model it rests on
+   * - power, 104.5 mW (estimate)
+     - the typical corner alone, activity of the bench run ``test=workload`` simulated without cell delays (no
+       glitch power), and the SRAM power of the kit's typical SRAM Liberty (37.7 mW of the total)
+   * - static IR drop, 0.13% and 0.16% (estimate)
+     - the power above, with each SRAM's current at its Metal4 supply pins, since the abstract SRAM view has no
+       internal grid
+   * - clock slew limit of 150 ps
+     - the typical corner only, as the sign-off checks it
+   * - hold at the SRAM inputs at the fast corner
+     - the kit's fast SRAM Liberty, which is characterized at -55 C, against -40 C for the standard cells
+   * - slow and fast Liberty models of ``bpp`` (estimate)
+     - nominal RC, as above
+
+The SRAM macros are black boxes in DRC and LVS. The kit's own views are used for them unchanged.
+
+Outline and pins
+----------------
+
+The outline is 2,367.36 x 1,776.60 um with its origin at the south-west corner, and the core is 2,347.20 x
+1,753.92 um, inset by 10.08 um in x and 11.34 um in y. The width is 4,932 Metal4 tracks of 0.48 um and the height
+is 4,230 Metal3 tracks of 0.42 um, with track offset 0 on every signal layer, so a block whose origin lies on the
+chip's Metal4 and Metal3 track grid has every pin on a track in each orientation allowed below.
+
+Pins are placed by interface. Positions are pin centres, read from ``6_final.def`` of ``make signoff`` at
+``450d95f``, and the database put through the two-round ECO on the same routing has the same pins. Each pin
+is a 0.20 x 0.72 um rectangle on Metal4 at the north and south edges, and 0.72 x 0.20 um on Metal3 at the west
+and east edges, touching the outline. The position of every pin is in ``bpp.lef``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 10 10 44
+
+   * - interface
+     - pins
+     - edge
+     - layer
+     - position (um)
+   * - input stream ``s_axis_*``
+     - 68
+     - west
+     - Metal3
+     - y 900.48 (``s_axis_tdata[0]``) to 1,041.18, 2.10 apart, in the middle band (570.88 to 1,205.72)
+   * - output stream ``m_axis_*``
+     - 36
+     - east
+     - Metal3
+     - y 837.48 (``m_axis_tdata[0]``) to 910.98, 2.10 apart, in the middle band (514.02 to 1,262.58)
+   * - AHB-Lite ``ahb_*``, ``hclk``, ``hresetn``
+     - 95
+     - south
+     - Metal4
+     - x 777.12 to 1,254.72 in the middle column (755.57 to 1,512.48); inputs 777.12 to 1,240.32, outputs
+       1,110.72 to 1,254.72, ``hresetn`` at 1,050.72, ``hclk`` at 1,187.52
+   * - core clock ``clk``
+     - 1
+     - north
+     - Metal4
+     - x 1,183.68, the midpoint of the north edge
+   * - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 19
+     - north
+     - Metal4
+     - x 1,161.12 to 1,204.32, 2.40 apart, around ``clk``
+
+Layers and blockages
+--------------------
+
+Signals use Metal1 to Metal5. The router uses Metal2 to Metal5, and Metal1 carries only the cells' own shapes and
+the follow-pin rails. The supply uses Metal1 rails, Metal5 straps over the macros and TopMetal1 straps over the
+whole core. The abstract obstructs Metal1 to TopMetal1 over the whole outline, so the chip routes nothing across
+the block below TopMetal2. TopMetal2 is the chip's, for its power grid and any wire that crosses the block. The
+block has no shape on TopMetal2 and no via to it. The sign-off found no net above Metal5 and no supply shape above
+TopMetal1.
+
+Orientation
+-----------
+
+The TopMetal1 straps run north-south, so the chip's TopMetal2 straps must run east-west across them. An
+orientation that keeps the straps north-south and the Metal3 pins on the west and east edges is usable. The IR
+figure holds where the chip's straps cross the block at the analysed positions (see *Power grid*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - orientation
+     - pins
+     - chip TopMetal2 straps for the analysed feed points
+   * - R0
+     - as in the table above
+     - ``VDD`` at 50 um above the block's south edge and every 200 um, ``VSS`` 100 um above each
+   * - MY
+     - input stream east, output stream west, ``clk`` still at the midpoint
+     - the same y as R0, so one chip grid feeds an R0 and an MY copy alike
+   * - MX, R180
+     - AHB-Lite north, ``clk`` and the test pins south, and for R180 the streams swapped as in MY
+     - ``VDD`` at 126.6 um and ``VSS`` at 26.6 um above the placed south edge, each every 200 um
+   * - R90, R270 and their mirrors
+     - not allowed: Metal3 pins would lie on north and south edges
+     - not allowed: the straps would run parallel to the chip's
+
+The two engines can therefore stand as R0 and MY at the same y, or at y positions that differ by a multiple of
+200 um, and both are fed as analysed. An MX or R180 copy on the same chip grid needs its south edge 76.6 um
+below that of an R0 copy, modulo 200 um. Any other phase of the chip grid needs the feed points written again
+with the chip's pitch and offset (``scripts/power_sources.tcl``) and a new IR run.
+
+Clock
+-----
+
+``clk`` carries ``core_clk`` at 8.4746 ns (118 MHz), and ``hclk`` carries ``fabric_clk`` at 20 ns, asynchronous to
+it. In ``shift`` both ports carry the tester's clock at 50 ns. Inside the block ``core_clk`` runs as a trunk from
+the north pin down the middle column and an H-tree to the pair channels and logic regions, and ``fabric_clk``
+has a tree of its own.
+
+The stream neighbours run on ``core_clk`` and exchange data with the block synchronously, so their interface
+registers must be clocked at the block's insertion delay. The port budgets count from the mean clock arrival over
+the clock's registers (the mean column), so the clock at the neighbours' interface registers must arrive later
+than the clock at the block's ``clk`` pin by that mean, at every corner. The port registers lie within 0.140 ns of
+that mean at the slow corner (limit 0.5 ns). The insertion delay to every flop and SRAM clock pin is capped at 2.7
+ns at the slow corner with OCV (``make clock-check``), and the neighbours' designs assume that cap. The skew with
+the OCV spread is limited to 0.6 ns and stands at 0.735 ns, an open row in ``signoff/pending``.
+
+The table is the one place for these figures, which change with every routed build. Delays are in ns from the
+clock port to the clock pins of the flops and SRAM macros, on parasitics extracted from the routed database of
+``make signoff`` at ``450d95f``, with a ``sg13g2_buf_4`` driving the port. Least is the earliest arrival of the
+early analysis and greatest the latest of the late analysis. With OCV means the SDC's 5% derate. Skew is the
+greatest less the least with OCV. The slow and fast rows with OCV are the ``final_clock_*.txt`` reports of that
+run (``flow/report_cts.tcl``). The typical rows, and every figure without OCV, are from the same script on the same
+database, at the typical corner and with the functional SDC's ``set_timing_derate`` lines removed. The mean is the
+sign-off's ``clock_arrival`` figure over the clock's registers, midway between early and late with OCV. The Liberty
+column is the clock tree path of the hand-off model (rise), which has no driver on the clock port and no OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - least, OCV
+     - greatest, OCV
+     - skew, OCV
+     - least, no OCV
+     - greatest, no OCV
+     - mean
+     - Liberty
+   * - ``core_clk``
+     - slow
+     - 1.622
+     - 2.357
+     - 0.735
+     - 1.706
+     - 2.244
+     - 1.926
+     - 1.612 to 2.145
+   * - ``core_clk``
+     - typical
+     - 1.055
+     - 1.542
+     - 0.487
+     - 1.110
+     - 1.468
+     - 1.242
+     - 1.053 to 1.408
+   * - ``core_clk``
+     - fast
+     - 0.739
+     - 1.092
+     - 0.353
+     - 0.778
+     - 1.040
+     - 0.864
+     - 0.743 to 1.003
+   * - ``fabric_clk``
+     - slow
+     - 0.581
+     - 0.786
+     - 0.205
+     - 0.612
+     - 0.749
+     - 0.690
+     - 0.458 to 0.586
+   * - ``fabric_clk``
+     - typical
+     - 0.375
+     - 0.517
+     - 0.142
+     - 0.395
+     - 0.493
+     - 0.441
+     - 0.299 to 0.390
+   * - ``fabric_clk``
+     - fast
+     - 0.257
+     - 0.358
+     - 0.101
+     - 0.270
+     - 0.341
+     - 0.299
+     - 0.212 to 0.278
+
+The Liberty figures lie about 0.1 ns below those without OCV because the model has no port driver. A chip that
+drives ``clk`` more weakly than a ``sg13g2_buf_4`` into 20 fF adds the difference to every figure.
+
+Port timing
+-----------
+
+Every port is driven by ``sg13g2_buf_4`` and loaded with 20 fF in both modes (``[[timing.port]]`` of the limits),
+and every input and output of a stream or the AHB-Lite slave has a ``sg13g2_buf_4`` port buffer inside the block.
+A driver must therefore give a slew no worse than ``sg13g2_buf_4`` into the pin, and an output pin must see at most
+20 fF, so a longer wire needs a buffer of the chip's beside the pin. Input and output delays count from the clock
+edge at the mean clock arrival of the clock's registers, for which ``at_mean_arrival`` picks a reference register
+in the SDC. A maximum input delay is the latest time after that edge at which a driver's data reaches the pin, and
+the minimum input delay of 0 requires the data to hold until that edge. A maximum output delay is the time the
+receiver's path and setup may take before the next edge, and the minimum output delay of 0 requires the
+receiver's path to cover its own hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 16 16 18
+
+   * - ports in ``func``
+     - clock
+     - input delay (ns)
+     - output delay (ns)
+     - left inside (ns)
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tuser``, ``s_axis_tlast``, ``m_axis_tready``
+     - ``core_clk``
+     - 0 to 3.4
+     -
+     - about 4.8
+   * - ``s_axis_tready``, ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tuser``, ``m_axis_tlast``
+     - ``core_clk``
+     -
+     - 0 to 4.2
+     - about 4.0
+   * - AHB-Lite inputs, ``hresetn``
+     - ``fabric_clk``
+     - 0 to 9.0
+     -
+     - about 10.4
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
+     - ``fabric_clk``
+     -
+     - 0 to 9.0
+     - about 10.4
+   * - ``rst_n``
+     - none
+     - at most 8 ns into its synchronizer, no hold check
+     -
+     -
+   * - ``test_mode``, ``scan_en``, ``scan_in``
+     - held at 0
+     -
+     -
+     -
+   * - ``scan_out``
+     - held low by ``test_mode``
+     -
+     -
+     -
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 16 16 18
+
+   * - ports in ``shift``
+     - clock
+     - input delay (ns)
+     - output delay (ns)
+     - left inside (ns)
+   * - stream ports, ``scan_in``, ``scan_out``
+     - ``core_clk``, 50 ns
+     - 0 to 20
+     - 0 to 20
+     - about 28.5
+   * - AHB-Lite ports
+     - ``fabric_clk``, 50 ns
+     - 0 to 20
+     - 0 to 20
+     - about 28.5
+   * - ``rst_n``, ``hresetn``
+     - none
+     - at most 8 ns to their registers, no hold check
+     -
+     -
+   * - ``test_mode``, ``scan_en``
+     - held at 1
+     -
+     -
+     -
+
+Setup uncertainty is 3% of the period (0.255 ns on ``core_clk``, 0.6 ns on ``fabric_clk``, 1.5 ns in ``shift``)
+and hold uncertainty 0.05 ns. ``m_axis_tready`` has no pin register, because it drives the load enable of the
+output skid buffer. ``hresetn`` is released synchronously to ``hclk`` and takes the AHB-Lite input budget, with
+recovery and removal timed to its registers. The worst output setup slack was +2.958 ns (``s_axis_tready``, slow)
+and the worst output hold slack +0.133 ns (``ahb_hrdata[27]``, fast), both in ``func``.
+
+Power grid
+----------
+
+The rows are fed by Metal1 follow-pin rails 0.44 um wide, each joined by a via stack to every TopMetal1 strap it
+crosses. The TopMetal1 straps are 2.2 um wide and run north-south over the core (y 11.12 to 1,765.48 um) at a
+pitch of 100 um on each net, so a ``VDD`` and a ``VSS`` strap alternate every 50 um. ``VSS`` lies at x = 30.08 um
+and every 100 um up to 2,330.08 (24 straps), and ``VDD`` at x = 80.08 um and every 100 um up to 2,280.08 (23
+straps). ``VDD`` also has short TopMetal1 segments at x = 21.32 and 2,320.60 um, four on each, level with the
+macros. Over each macro, Metal5 straps 2.0 um wide at a 30 um pitch cross the macro's Metal4 supply pins and
+join the TopMetal1 straps. The TopMetal1 straps are the block's supply pins.
+
+The static drop is computed with the supplies held ideal where the chip's TopMetal2 straps cross the block's
+TopMetal1 straps. The chip's straps are taken to run east-west in ``VDD`` and ``VSS`` pairs at a 200 um pitch,
+``VDD`` at 50 um above the block's south edge and ``VSS`` 100 um above each ``VDD`` strap. That gives 216 feed
+points on each net, which ``scripts/power_sources.tcl`` writes into the ``[power]`` table of ``signoff/bpp.toml``.
+The block's share of the static drop budget is 3% on each rail (36 mV at 1.2 V), and the drop of the chip's own
+grid to the crossings comes on top of it.
+
+============ ============ ======== ================================================ ===================
+rail         drop         limit    worst point                                      run
+============ ============ ======== ================================================ ===================
+``VDD``      0.13% 1.6 mV 3%       ``u_accum0.sum_first[60]``, (2,347.25, 1,541.75) ``make signoff``
+                                                                                    at ``450d95f``
+``VSS``      0.16% 1.9 mV 3%       ``u_rotator1.partial_sum[0][84]``, (1,484.58,    ``make signoff``
+                                   480.36)                                          at ``450d95f``
+============ ============ ======== ================================================ ===================
+
+The load is the 104.5 mW of the bench run ``test=workload`` (518 us simulated) in ``func`` at
+the typical corner, so both figures are estimates (see *Views*). They hold only for the crossings given above. If
+the chip's straps lie elsewhere, the feed points must be written again with the chip's pitch and offset and the IR
+check run again. As an estimate, the drop along a strap between two feeds grows with the square of their spacing,
+so the chip's straps at a 400 um pitch would give about four times the figure, still well inside 3%. Straps that
+miss the short ``VDD`` segments at x = 21.32 and 2,320.60 um leave those segments fed only through the macro grid.
+
+Resets
+------
+
+Both resets are active low and assert asynchronously. Neither has to be released before the other. Both clocks
+must run while a reset is held, because the minimum lengths count their periods.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 22 32
+
+   * - reset
+     - release
+     - minimum length
+     - after release
+   * - ``rst_n``
+     - at any time, retimed by a two-stage synchronizer in the core domain
+     - 4 ``hclk`` + 2 ``clk`` periods
+     - the tile memories are zeroed in 512 ``clk`` cycles (``STATUS.INIT``), and bridged accesses are answered
+       with ERROR until the fabric side sees the core out of reset
+   * - ``hresetn``
+     - synchronously to ``hclk``, within the AHB-Lite input budget
+     - 4 ``hclk`` + 4 ``clk`` periods
+     - a transfer whose address phase ends at the first or second ``hclk`` edge is answered with ERROR, and
+       from the third edge on as normal
+
+The effects of each reset are given in *Ports and registers*, section *Resets*. In test mode each domain takes its
+reset straight from its port.
+
+Test mode and scan chains
+-------------------------
+
+``test_mode`` is static and is 1 for the whole scan test. It bypasses both reset synchronizers and releases the
+scan outputs, which are held low while it is 0. ``scan_en`` is 1 during shift and opens every clock gate. Neither
+has a pin register. The tester drives ``clk`` and ``hclk`` at 50 ns (20 MHz) in shift.
+
+Every flop is a scan flop (``sg13g2_sdfrbpq_*``), 7,621 in eight chains from ``scan_in[i]`` to ``scan_out[i]``.
+No chain mixes the two clocks, and no chain ends on the first stage of a synchronizer. The chains are stitched
+after global placement, by location, so their order changes with every placement and the tester's patterns must
+come from the netlist of the same run (``scan_chains.txt`` lists each chain's first and last flop).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 30 36
+
+   * - chains
+     - clock
+     - flops
+     - run
+   * - 2
+     - ``hclk``
+     - 86
+     - ``make signoff`` at ``450d95f``
+   * - 0, 1 and 3 to 7
+     - ``clk``
+     - 1,076 or 1,077 each
+     - ``make signoff`` at ``450d95f``
+
+A load of the longest chain takes 1,077 shift cycles, 53.9 us at 20 MHz. ``make scan-sim`` shifted every chain of
+that run with a capture pulse between two loads. Only shift is timed. Capture, with ``scan_en`` at 0 and
+``test_mode`` at 1, has no SDC of its own. Each scan port has a delay cell behind its port buffer. At
+``450d95f`` it was ``sg13g2_dlygate4sd1_1``, and the scan output of chain 2, once checked, missed shift hold by
+0.007 ns at the fast corner on the two-round ECO database, so the flow now takes ``sg13g2_dlygate4sd3_1``, which
+has not been built yet.
+
+Spare cells
+-----------
+
+Spare cells for a metal-only ECO are added to the placed design. They make up about 0.5% of the cells (see
+*Specification*, section *Size*) and hold two-input NAND, NOR, AND and OR gates, inverters, a two-input mux and
+buffers. They stand in clusters spread over the middle column and the middle band, each cluster
+with a tie-low cell whose net (``spare_<cluster>_low``) holds every spare input low, and their outputs are open.
+Every spare is named ``spare_<cluster>_<kind>_<index>`` and is marked don't-touch, so repair neither resizes,
+buffers nor removes it. Their place in the flow, the number of clusters and their contents are not settled, and no
+database of a whole run holds spares yet.
+
+A metal-only ECO takes the nearest spare of the kind it needs, opens the spare's inputs from the tie net,
+connects them and the output to the nets to be changed, and reroutes on Metal1 to Metal5 and their vias, so the
+base layers stay unchanged. The changed block is then extracted and timed again, checked for DRC, LVS and
+antennas, and its views are written again with ``make handoff``. Spares that are not used stay tied low.
+
+Antennas and density
+--------------------
+
+The block's flow repairs antennas at global routing with ``sg13g2_antennanp`` diodes (127 in the final netlist),
+and the sign-off checks every net of the block against the kit's antenna rules. Eleven nets failed, all rerouted
+by the ECO's hold repair (worst ratio 306.86 against 200, ``u_accum0.write_sum`` on Metal3), and they stand open in
+``signoff/pending``. The abstract carries no antenna data for the pins. The chip's antenna check of a net that
+enters the block must therefore be run on the merged layout, where each input pin reaches the gate of a buffer.
+
+The sign-off DRC ran the kit's 862 KLayout rules on the block with the SRAMs as black boxes and did not check
+density. The block holds standard-cell fill (``sg13g2_fill_*``) but no metal fill. Metal fill and the density
+checks on every layer, inside the outline too, are left to the chip, on the merged layout. The block's timing and
+IR figures contain no fill parasitics.
