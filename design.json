@@ -71,7 +71,7 @@
       "+test=scan +seed=1",
       "+test=tiles",
       "+test=drain,halves,cut",
-      "+test=release,sets,resync"
+      "+test=release,sets,resync,collide"
     ],
     "timescale": "1ns/1ps"
   },

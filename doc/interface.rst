@@ -495,8 +495,19 @@ is answered after at most seven wait states. A read whose address phase starts t
 the previous bridged access ended is answered after at most four, and such a write after at most five. A write to a read-only register is answered OKAY and has no effect. ``hreadyout`` is high during a
 fabric reset and whenever no transfer is pending.
 
+The core side performs each bridged access in one ``clk`` cycle, the cycle of the access. With the bridge idle,
+its request rises at the ``hclk`` edge that ends the address phase of a read, or one ``hclk`` cycle later for a
+write, and the cycle of the access ends at the third rising edge of ``clk`` after that edge. A read returns the
+register as it stood at the start of the cycle of the access, every bit from that one cycle, and a write takes
+effect at its end.
+
 Concurrent requests
 ~~~~~~~~~~~~~~~~~~~
+
+A bridged access and a change that the core makes by itself can fall in the same cycle. The outcomes below are
+given for the cycle of the access. A tile's first entry is taken in the cycle in which the register set is chosen
+for it (see Register set), which with the walker idle and ``RUN`` at 1 is the first cycle in which the entry is
+held. The discard of ``RESYNC`` takes each entry in the first cycle in which it is held.
 
 .. list-table::
    :header-rows: 1
@@ -506,21 +517,51 @@ Concurrent requests
      - outcome
    * - a write to a register of the set at any time
      - changes only the staged copy; the set in force changes only when a tile's first entry is taken
-       (see Register set)
-   * - ``COMMIT`` in the cycle in which a tile's first entry is taken
-     - the commit applies to the next tile
-   * - ``RESYNC`` written while ``RESYNC`` is already 1
-     - no effect: the discard still ends at the next tile end
+   * - a write to a register of the set in the cycle in which a tile's first entry is taken, or later
+     - The tile takes the staged copy as it stood before the write. ``CHANGED`` is then set and ``STAGED``
+       clear, so the next tile's first entry waits for a commit.
+   * - a write to a register of the set in an earlier cycle
+     - ``CHANGED`` is set when the entry is offered, so the entry waits for a commit, and the tile then takes the
+       set with the write.
+   * - ``COMMIT`` in the cycle in which a tile's first entry is taken, or later
+     - The commit applies to the next tile. The tile takes the staged copy, and ``STAGED`` stays set, so the next
+       tile's first entry takes the staged copy again.
+   * - ``COMMIT`` in an earlier cycle, with ``CHANGED`` clear
+     - The tile takes the staged copy and ``STAGED`` clears.
+   * - ``RESYNC`` in the cycle in which a tile's first entry is taken
+     - The entry is discarded, but its set has been taken: the staged copy becomes the set in force and
+       ``STAGED`` clears.
+   * - ``RESYNC`` in an earlier cycle
+     - The entry is discarded before it is taken, and ``STAGED`` is unchanged.
+   * - ``RESYNC`` in a later cycle
+     - The entry is walked, and the discard starts with the next entry. If the entry ends its tile, the tile is
+       read out and the whole next tile is discarded.
+   * - ``RESYNC`` written while ``RESYNC`` is already 1, up to and including the cycle in which the discard takes
+       the entry that ends it
+     - no effect: the discard still ends at that entry, and ``STATUS.RESYNC`` clears. A ``RESYNC`` one cycle
+       later starts a new discard.
+   * - ``RESYNC`` while a ping is walked, and while the next ping arrives on the input
+     - The ping being walked completes its walk. Held pings, and pings still arriving, are discarded up to the
+       next tile end, and the tile after the discard starts from zero.
    * - a write to ``RUN`` while a ping is walked
      - the walk ends normally. ``RUN`` at 0 holds the next ping.
    * - ``CLEAR`` and a counter increment in one cycle
-     - the counter reads 0 afterwards
+     - the counter reads 0 afterwards. A ``CLEAR`` one cycle before the increment leaves the counter at 1.
+   * - a read in the cycle in which a counter increments or a ``STATUS`` bit changes
+     - the value before the change. A read never returns a mixture of two values.
+   * - a write to ``STATUS`` or to a counter in the cycle in which the core changes it
+     - no effect: the core's change stands
    * - a ping arriving during a readout
      - received into a free half and walked after the readout
    * - ``m_axis_tready`` held low
      - the readout pauses and resumes without loss, and backprojection pauses at the end of the tile
    * - ``s_axis_tvalid`` held low
      - the walker waits for the next complete ping
+
+``CHANGED`` is set by writes and cleared by ``COMMIT`` alone, and ``RUN`` changes only by writes, so the bridge,
+which performs one access at a time, never meets itself on them. ``STAGED`` is set by ``COMMIT`` and cleared by
+the take, and ``COMMIT`` wins. ``STATUS.RESYNC`` is set by ``RESYNC`` and cleared by the end of the discard, and
+the end wins.
 
 Resets
 ------

@@ -375,6 +375,14 @@ module bpp_tb;
       fail($sformatf("output beat %h while no output is due", beat));
       return;
     end
+    if (expect_mode == 3) begin
+      if (expect_index < expect_total)
+        expect_beats[expect_index] = {6'b0, beat};
+      else
+        fail($sformatf("extra output beat %h after the %0d recorded beats", beat, expect_total));
+      expect_index++;
+      return;
+    end
     if (expect_index >= expect_total) begin
       fail($sformatf("extra output beat %h after the %0d expected beats", beat, expect_total));
       return;
@@ -2251,6 +2259,8 @@ module bpp_tb;
           "sets": test_sets();
           "resync": test_resync();
           "cut": test_cut();
+          "collide": test_collide();
+          "resync_walk": test_resync_walk();
           default: test_case(item);
         endcase
       end
