@@ -23,7 +23,12 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# a timing model is written without a driver on the clock ports, since it would enter every arc of the model
+if {[info exists timing_model_view] && $timing_model_view} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [get_ports *]
 
 # tester ports on core_clk
