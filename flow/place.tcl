@@ -46,6 +46,9 @@ global_placement {*}$global_place_mode -density $place_density -pad_left 1 -pad_
 # scan chains
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
+# spare cells for metal-only changes, legalized with the rest
+source $::env(FLOW_DIR)/spare_cells.tcl
+
 # electrical repair and legal rows
 estimate_parasitics -placement
 repair_design
