@@ -23,8 +23,8 @@ KIT_VIEWS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(KI
 FLOW_COMMON := $(FLOW)/common.tcl $(FLOW)/settings.tcl $(FLOW)/rc.tcl
 FLOW_ENV := FLOW_DIR=$(FLOW) KIT_DIR=$(KIT) OUT_DIR=$(BUILD) TOP=$(TOP) SDC_FUNC=$(FLOW)/bpp_func.sdc TMPDIR=/tmp
 
-.PHONY: handoff clock-check clock-check-fails all kit synth floorplan scan pdn place reports cts cts-reports groute route eco finish check-cells check-cells-fails check-placed \
-  check-placed-fails check-floorplan check-floorplan-fails signoff-early signoff-config ci-place clean-flow FORCE
+.PHONY: rc-fit handoff abstract-check abstract-check-fails clock-check clock-check-fails all kit synth floorplan scan pdn place reports cts cts-reports groute route eco finish check-cells check-cells-fails check-placed \
+  check-placed-fails check-floorplan check-floorplan-fails spare-cells-fails signoff-early signoff-config ci-place clean-flow FORCE
 all: place
 
 # a stage reruns when the hash of its inputs' content changes, not their dates
@@ -91,7 +91,7 @@ pdn: $(BUILD)/4_pdn.odb
 
 # 5 placement, scan stitching and timing at placement
 $(STAMPS)/place.hash: FORCE $(BUILD)/4_pdn.odb
-	$(call stamp,$(BUILD)/4_pdn.odb $(FLOW)/place.tcl $(FLOW)/scan_stitch.tcl $(FLOW)/bpp_func.sdc $(FLOW_COMMON))
+	$(call stamp,$(BUILD)/4_pdn.odb $(FLOW)/place.tcl $(FLOW)/scan_stitch.tcl $(FLOW)/spare_cells.tcl $(FLOW)/bpp_func.sdc $(FLOW_COMMON))
 
 $(BUILD)/5_place.odb: $(STAMPS)/place.hash
 	$(call run,place,$(FLOW_ENV) IN_ODB=$(BUILD)/4_pdn.odb $(OPENROAD) -no_init -exit $(FLOW)/place.tcl)
@@ -171,6 +171,11 @@ $(BUILD)/6_eco.odb: $(STAMPS)/eco.hash
 
 eco: $(BUILD)/6_eco.odb
 
+# layer resistance and capacitance for flow/rc.tcl, fitted to the extraction of the routed block
+rc-fit: $(BUILD)/6_eco.odb
+	$(FLOW_ENV) IN_ODB=$(BUILD)/6_route.odb OUT_DEF=$(BUILD)/6_route.def $(OPENROAD) -no_init -exit $(FLOW)/write_def.tcl > $(LOGS)/rc_fit_def.log 2>&1
+	$(PYTHON) scripts/fit_rc.py $(BUILD)/6_route.def $(BUILD)/6_route.spef
+
 # 10 final database, netlist and GDS
 KIT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
 STREAM_LEFS := $(abspath $(KIT)/sg13g2_tech.lef $(KIT)/sg13g2_stdcell_subset.lef) \
@@ -201,13 +206,17 @@ finish: $(BUILD)/6_final.gds $(BUILD)/final_clock_slow.txt
 
 # cells outside the subset in each netlist; the kept test case must fail
 CHECK_CELLS := $(PYTHON) scripts/check_cells.py --subset $(KIT)/subset.txt $(addprefix --macro ,$(MACROS))
+# fill cells and antenna diodes are read from the DEF, which holds every instance of the database
+CELL_LISTS := $(BUILD)/synth.v $(BUILD)/5_place.v $(BUILD)/6_final.v $(BUILD)/6_final.def
 
 check-cells: $(KIT)/subset.txt
-	$(CHECK_CELLS) $(wildcard $(BUILD)/synth.v $(BUILD)/5_place.v $(BUILD)/6_final.v) | tee $(BUILD)/check_cells.txt
+	@$(CHECK_CELLS) $(wildcard $(CELL_LISTS)) > $(BUILD)/check_cells.txt; status=$$?; cat $(BUILD)/check_cells.txt; exit $$status
 
 check-cells-fails: $(KIT)/subset.txt
-	@if $(CHECK_CELLS) tests/cases/removed_cell.v; then echo "check-cells-fails: the removed cell passed"; exit 1; \
-	else echo "check-cells-fails: failed as it must"; fi
+	@for case in removed_cell.v removed_cell.def; do \
+	  if $(CHECK_CELLS) tests/cases/$$case; then echo "check-cells-fails: $$case passed"; exit 1; \
+	  else echo "check-cells-fails: $$case failed as it must"; fi; \
+	done
 
 # constraints, macros, placement and supplies of the placed design, in every mode
 check-placed: $(BUILD)/5_place.odb
@@ -241,6 +250,21 @@ check-floorplan-fails: $(BUILD)/5_place.odb
 	  echo "check-floorplan-fails: the damaged floorplan passed"; exit 1; \
 	else grep FAIL $(LOGS)/check_floorplan_fails.log; echo "check-floorplan-fails: failed as it must"; fi
 
+# spare clusters outside the core, in a macro halo or of a cell outside the subset must stop the placement stage
+SPARE_FAIL_CASES := spare_outside_core:"leaves the core" spare_in_halo:"overlaps the halo" \
+  spare_removed_cell:"is not in the cell subset"
+
+spare-cells-fails: $(BUILD)/4_pdn.odb
+	@mkdir -p $(LOGS)
+	@for entry in $(SPARE_FAIL_CASES); do \
+	  case=$${entry%%:*}; expected=$${entry#*:}; \
+	  if $(FLOW_ENV) IN_ODB=$(BUILD)/4_pdn.odb $(OPENROAD) -no_init -exit tests/cases/$$case.tcl > $(LOGS)/$$case.log 2>&1; then \
+	    echo "spare-cells-fails: $$case passed"; exit 1; \
+	  elif ! grep "spare_cells: .*$$expected" $(LOGS)/$$case.log; then \
+	    echo "spare-cells-fails: $$case failed, but not with '$$expected'"; exit 1; \
+	  else echo "spare-cells-fails: $$case failed as it must"; fi; \
+	done
+
 # sign-off on the placed design and on the configuration alone
 signoff-early: $(BUILD)/5_place.odb
 	$(SIGNOFF) run signoff/bpp.toml --early $(BUILD)/5_place.odb --out build/signoff_early
@@ -249,7 +273,7 @@ signoff-config:
 	$(SIGNOFF) validate signoff/bpp.toml
 	$(SIGNOFF) run signoff/bpp.toml --only lock,design --out build/signoff_cfg
 
-ci-place: place check-placed check-floorplan check-cells-fails check-placed-fails check-floorplan-fails signoff-early
+ci-place: place check-placed check-floorplan check-cells-fails check-placed-fails check-floorplan-fails spare-cells-fails signoff-early
 
 clean-flow:
 	rm -rf $(BUILD)/stamps $(BUILD)/*.odb $(BUILD)/*.v $(BUILD)/*.txt $(BUILD)/logs
@@ -274,23 +298,58 @@ picture-routed: $(BUILD)/6_final.gds
 	IN_ODB=$(BUILD)/6_final.odb OUT_DEF=$(BUILD)/6_final_picture.def $(OPENROAD) -no_init -exit flow/write_def.tcl
 	klayout -zz -r scripts/layout_picture.py -rd def=$(BUILD)/6_final_picture.def -rd lefs=$(PICTURE_LEFS) -rd png=$(BUILD)/6_final.png -rd width=800
 
-# hand-off views: GDS, LEF, Liberty for each corner (a session each), netlist, SPEF, SDC and the cell-list report
+# hand-off views: GDS, LEF, netlist, SPEF and Liberty for each corner, SDC for each mode and the cell-list report;
+# each Liberty is written in a session of its own
 HANDOFF := build/handoff
+CORNERS := slow typ fast
+HANDOFF_ENV = $(FLOW_ENV) IN_ODB=$(BUILD)/6_final.odb VIEW_DIR=$(HANDOFF)
+HANDOFF_LIBERTY := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(HANDOFF)/$(TOP)_$(mode)_$(corner).lib))
+mode_of = $(word 1,$(subst _, ,$(1)))
+corner_of = $(word 2,$(subst _, ,$(1)))
 
 $(STAMPS)/handoff.hash: FORCE $(BUILD)/6_final.gds
-	$(call stamp,$(BUILD)/6_final.odb $(BUILD)/6_final.gds $(FLOW)/handoff.tcl $(FLOW)/bpp_func.sdc $(FLOW_COMMON))
+	$(call stamp,$(BUILD)/6_final.odb $(BUILD)/6_final.gds $(FLOW)/handoff.tcl $(foreach mode,$(MODES),$(FLOW)/bpp_$(mode).sdc) \
+	  scripts/check_cells.py $(FLOW_COMMON))
 
 $(HANDOFF)/$(TOP).lef: $(STAMPS)/handoff.hash $(KIT)/subset.txt
 	@mkdir -p $(HANDOFF)
-	$(call run,handoff_views,$(FLOW_ENV) IN_ODB=$(BUILD)/6_final.odb EXTRACT_RULES=$(EXTRACT_RULES) VIEW_DIR=$(HANDOFF) VIEW_KIND=views VIEW_CORNER=slow $(OPENROAD) -no_init -exit $(FLOW)/handoff.tcl)
-	$(call run,handoff_liberty_slow,$(FLOW_ENV) IN_ODB=$(BUILD)/6_final.odb VIEW_DIR=$(HANDOFF) VIEW_KIND=liberty VIEW_CORNER=slow $(OPENROAD) -no_init -exit $(FLOW)/handoff.tcl)
-	$(call run,handoff_liberty_typ,$(FLOW_ENV) IN_ODB=$(BUILD)/6_final.odb VIEW_DIR=$(HANDOFF) VIEW_KIND=liberty VIEW_CORNER=typ $(OPENROAD) -no_init -exit $(FLOW)/handoff.tcl)
-	$(call run,handoff_liberty_fast,$(FLOW_ENV) IN_ODB=$(BUILD)/6_final.odb VIEW_DIR=$(HANDOFF) VIEW_KIND=liberty VIEW_CORNER=fast $(OPENROAD) -no_init -exit $(FLOW)/handoff.tcl)
+	$(call run,handoff_views,$(HANDOFF_ENV) EXTRACT_RULES=$(EXTRACT_RULES) VIEW_KIND=views $(OPENROAD) -no_init -exit $(FLOW)/handoff.tcl)
+	$(call run,handoff_sdc_func,$(HANDOFF_ENV) VIEW_KIND=sdc VIEW_MODE=func VIEW_SDC=$(FLOW)/bpp_func.sdc $(OPENROAD) -no_init -exit $(FLOW)/handoff.tcl)
+	$(call run,handoff_sdc_shift,$(HANDOFF_ENV) VIEW_KIND=sdc VIEW_MODE=shift VIEW_SDC=$(FLOW)/bpp_shift.sdc $(OPENROAD) -no_init -exit $(FLOW)/handoff.tcl)
 	cp $(BUILD)/6_final.gds $(HANDOFF)/$(TOP).gds
-	$(CHECK_CELLS) $(BUILD)/6_final.v > $(HANDOFF)/$(TOP)_cells.txt
+	$(CHECK_CELLS) $(CELL_LISTS) > $(HANDOFF)/$(TOP)_cells.txt
 
-handoff: $(HANDOFF)/$(TOP).lef
+# one Liberty for each mode and corner, named MODE_CORNER
+$(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/$(TOP).lef
+	$(call run,handoff_liberty_$*,$(HANDOFF_ENV) VIEW_KIND=liberty VIEW_MODE=$(call mode_of,$*) VIEW_CORNER=$(call corner_of,$*) \
+	  VIEW_SDC=$(FLOW)/bpp_$(call mode_of,$*).sdc $(OPENROAD) -no_init -exit $(FLOW)/handoff.tcl)
+
+handoff: $(HANDOFF)/$(TOP).lef $(HANDOFF_LIBERTY)
 	@ls -l $(HANDOFF)
+
+# the abstract against the routed block on the same SPEF and SDC, a session for each mode and corner;
+# a damaged copy of one Liberty must fail
+ABSTRACT := $(BUILD)/abstract
+ABSTRACT_CASES := $(foreach mode,$(MODES),$(addprefix $(mode)_,$(CORNERS)))
+ABSTRACT_FAIL_CASES := abstract_scaled_arc abstract_removed_arc
+CHECK_ABSTRACT := $(PYTHON) scripts/check_abstract.py
+
+$(ABSTRACT)/routed_%.txt: $(HANDOFF)/$(TOP)_%.lib scripts/abstract_timing.tcl
+	@mkdir -p $(@D)
+	$(call run,abstract_$*,$(FLOW_ENV) IN_ODB=$(BUILD)/6_final.odb MODE=$(call mode_of,$*) VIEW_CORNER=$(call corner_of,$*) \
+	  SDC_FILE=$(FLOW)/bpp_$(call mode_of,$*).sdc IN_SPEF=$(HANDOFF)/$(TOP)_$(call corner_of,$*).spef OUT_FIGURES=$@ \
+	  $(OPENROAD) -no_init -exit scripts/abstract_timing.tcl)
+
+abstract-check: $(foreach case,$(ABSTRACT_CASES),$(ABSTRACT)/routed_$(case).txt)
+	@$(CHECK_ABSTRACT) $(foreach case,$(ABSTRACT_CASES),$(HANDOFF)/$(TOP)_$(case).lib $(ABSTRACT)/routed_$(case).txt) \
+	  > $(ABSTRACT)/check.txt; status=$$?; grep -E "^(FAIL|check_abstract)" $(ABSTRACT)/check.txt; exit $$status
+
+abstract-check-fails: $(ABSTRACT)/routed_func_slow.txt
+	@for case in $(ABSTRACT_FAIL_CASES); do \
+	  $(PYTHON) scripts/damage_liberty.py $(HANDOFF)/$(TOP)_func_slow.lib tests/cases/$$case.txt $(ABSTRACT)/$$case.lib || exit 1; \
+	  bash scripts/expect_failure.sh abstract-check-fails tests/cases/$$case.txt $(ABSTRACT)/$$case.log \
+	    $(CHECK_ABSTRACT) $(ABSTRACT)/$$case.lib $(ABSTRACT)/routed_func_slow.txt || exit 1; \
+	done
 
 # clock targets of the plan on the routed design; a report over the targets must fail
 clock-check: $(BUILD)/final_clock_slow.txt

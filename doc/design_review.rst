@@ -6,7 +6,7 @@ were given only the requirements and the plan. They worked concrete cases throug
 operation, limits and mode changes, and budgets) and reported only faults they could show with a failing case.
 The plan was then fixed, and the *Specification* describes the fixed plan. A later change to the architecture is
 reviewed in the same way, and its findings are added below. R14 to R19 were found later by reading the plan and the
-requirements again.
+requirements again, and R20 to R26 by reading the results of the first whole sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -169,6 +169,55 @@ requirements again.
      - ``RESYNC`` discards pings up to the next tile end, and ``m_axis_tuser`` on the first pixel of every tile
        lets the receiver drop an unfinished tile.
      - bench tests ``resync`` and ``cut``
+
+   * - R20
+     - The sign-off's comparison of the final netlist with the RTL reported 281 of 7,774 registers different or
+       undecided. Synthesis had turned 536 registers into constants once ABC found their inputs constant or
+       unread (bit 1 of a square, the low bits of the upper Booth half), and the comparison lost their partners.
+     - high
+     - Synthesis keeps every register from its fine stage on, without gate-level ``opt_dff``. The registers left
+       reported different were traced: their next-state inputs are the same nets in both designs (the rotators'
+       carry-save registers, the accumulators' forwarding flags).
+     - sign-off check ``rtl``; run record *Closure*
+   * - R21
+     - The clock taps' trees differ in depth with their loads (150 to 1,500 sinks), so the taps' mean arrivals
+       spread over 0.37 ns and the skew with the OCV spread reached 0.735 ns against 0.6.
+     - high
+     - Early taps take delay buffers ahead of the tap buffer until every tap's mean is within half a buffer's
+       delay of the latest, and the leaf balance works to 0.08 ns.
+     - ``make clock-check``; run record *Closure*
+   * - R22
+     - The ECO's hold buffers were rerouted with long Metal3 runs, and 11 gate pins broke the antenna ratio.
+     - medium
+     - The ECO checks antennas on its own routes, places a diode beside each gate over the ratio with every other
+       cell locked, and routes the diode's net and its neighbours' nets again.
+     - sign-off check ``antenna``
+   * - R23
+     - The kit flow's wire resistance read a 1,300 um SRAM input net 0.4 ns slow at global route, so hold there
+       looked met and was short once extracted.
+     - medium
+     - Layer resistance and capacitance are fitted to the kit's extraction of a routed run, SRAM clock pins
+       take 0.1 ns more hold uncertainty in the repair before detailed routing, and hold is repaired once more
+       on the final global routes.
+     - sign-off check ``slack``
+   * - R24
+     - The scan output of chain 2 missed shift hold by 0.007 ns at the fast corner behind the shortest delay cell.
+     - low
+     - Scan ports take the longer delay cell.
+     - sign-off check ``constrained``
+   * - R25
+     - The specification gave 12 CORDIC stages and about 32,000 cells; the block is built at 6 and synthesis
+       gives about 52,900.
+     - low
+     - The *Specification* gives the built stage count, the first estimate, the measured count and the corrected
+       planned size of 52,700.
+     - sign-off check ``size``
+   * - R26
+     - The block had no spare cells for a metal-only change.
+     - low
+     - 270 spare gates in 15 clusters on the middle column and band, inputs tied low, marked so that no repair
+       removes them.
+     - ``make check-cells``, ``make spare-cells-fails``
 
 The budget review also worked through the checks below and found no fault in them. It noted that the 2.7 ns
 insertion cap holds only with trunk buffers about 300 um or more apart, which the plan requires.

@@ -400,6 +400,46 @@ build time, as a do-not-use list and as filtered Liberty and LEF views under ``b
 decks apply unchanged. The cell-list check reports the instances outside the subset in the synthesized, placed and
 final netlists, hold buffers and tie cells included, and must report zero in each.
 
+Spare cells
+-----------
+
+The block carries 270 spare gates for metal-only changes, 0.5% of the 52,669 synthesized cells rounded up to
+whole clusters. They stand in 15 clusters of 18 gates on the cross through the core centre, which is free of
+macros. One cluster is at the centre (1,175.52, 882.63 um), four lie along the middle band on each side of it
+and three along the middle column above and below it, 250 um apart. No cluster comes within 20 um of a macro halo.
+
+===== ================== =========== =====
+kind  cell               per cluster total
+===== ================== =========== =====
+nand2 ``sg13g2_nand2_2`` 4           60
+nor2  ``sg13g2_nor2_2``  4           60
+and2  ``sg13g2_and2_2``  2           30
+or2   ``sg13g2_or2_2``   2           30
+inv   ``sg13g2_inv_2``   3           45
+mux2  ``sg13g2_mux2_2``  1           15
+buf   ``sg13g2_buf_2``   2           30
+tie   ``sg13g2_tielo``   4           60
+===== ================== =========== =====
+
+Every kind takes drive 2, the only drive that the cell subset keeps for the AND, OR and mux. The spares hold no
+flops. A spare is named ``spare_<cluster>_<kind>_<n>``, a tie cell ``spare_<cluster>_tie_<n>`` and its net
+``spare_<cluster>_low_<n>``. The cluster is ``c`` for the centre and ``w1`` to ``w4``, ``e1`` to ``e4``, ``s1``
+to ``s3`` or ``n1`` to ``n3`` counted outward along the arms. Every input of a spare is on a tie-low net, and
+every output is left open, so a spare is static and draws only leakage. The 32 inputs of a cluster are shared by
+four tie cells, because sign-off holds every net of the block to the fanout limit of 8. The 330 instances take
+about 3,300 um2, which the outline does not budget.
+
+The spares are added after global placement and legalized with the rest of the design. Every spare, tie cell and
+tie net is marked dont_touch, so no repair step sizes, buffers or removes them. The cell-list check counts the
+``spare_*`` instances on a line of their own, apart from the function.
+
+A metal-only change takes the nearest cluster with the kinds it needs. Each input that the change uses is cut from
+the tie net and wired to its new driver, and the output is wired to its loads. An input left on the tie net holds
+0, so a NOR with one input in use is an inverter, an OR is a buffer and a mux passes ``A0``. A NAND or AND with one
+input in use needs its other input joined to it. Note that the dont_touch mark must be cleared on the spare and its
+tie net before the change is made in OpenROAD. The cells and their places stay as they are, and only the metal and
+via layers change.
+
 Sign-off
 --------
 

@@ -242,9 +242,6 @@ set_wire_rc -clock -layer Metal4
 estimate_parasitics -placement
 repair_clock_nets
 
-# balance: leaf nets of free registers and SRAM clock pins arrive about a gate's delay ahead of the gated registers,
-# so each leaf net that is early by more than about half a buffer's delay gets one more buffer ahead of its sinks,
-# a round at a time; behind a gate the buffer follows the gate
 proc late_arrival {pin} {
   set vertex [lindex [$pin vertices] 0]
   set found ""
@@ -257,12 +254,94 @@ proc late_arrival {pin} {
   return $found
 }
 
-set balance_tolerance 0.12
+proc core_sinks {} {
+  set found {}
+  foreach pin [concat [all_registers -clock_pins -edge_triggered] [get_pins -of_objects [get_cells [lmap inst [find_macros] { $inst getName }]] -filter "name =~ *_CLK && name !~ *BIST*"]] {
+    if {[get_name [get_property $pin clocks]] eq "core_clk"} { lappend found $pin }
+  }
+  return $found
+}
+
+# tap whose tree drives a net, through buffers and gate copies
+proc net_tap {net} {
+  global tap_of_net
+  set path {}
+  while {$net ne "NULL"} {
+    set name [$net getName]
+    if {[dict exists $tap_of_net $name]} { break }
+    lappend path $name
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq ""} { set net "NULL"; break }
+    set input [expr {[string match *slgcp* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$driver findITerm $input] getNet]
+  }
+  set tap [expr {$net eq "NULL" ? "" : [dict get $tap_of_net [$net getName]]}]
+  foreach name $path { dict set tap_of_net $name $tap }
+  return $tap
+}
+
+# tap balance: the taps' trees differ in depth with their loads (150 to 1,500 sinks), which spread the
+# taps' mean arrivals over 0.37 ns; early taps take delay buffers ahead of the tap buffer, one a round,
+# until every tap's mean is within half a buffer's delay (0.095 ns) of the latest tap's at the start, which
+# stays the target so that a tap that overshoots does not raise it
+set tap_tolerance 0.05
+set tap_delay_master [[ord::get_db] findMaster sg13g2_buf_8]
+set tap_delays 0
+for {set round 0} {$round < 8} {incr round} {
+  estimate_parasitics -placement
+  sta::worst_slack -max
+  set tap_of_net [dict create]
+  foreach net $tap_nets { dict set tap_of_net [$net getName] [$net getName] }
+  set tap_arrivals [dict create]
+  foreach pin [core_sinks] {
+    set arrival [late_arrival $pin]
+    if {$arrival eq ""} { continue }
+    set tap [net_tap [[sta::sta_to_db_pin $pin] getNet]]
+    if {$tap ne ""} { dict lappend tap_arrivals $tap $arrival }
+  }
+  if {$round == 0} {
+    set latest 0.0
+    dict for {tap arrivals} $tap_arrivals {
+      set latest [expr {max($latest, [mean $arrivals])}]
+    }
+  }
+  set delayed 0
+  dict for {tap arrivals} $tap_arrivals {
+    set tap_mean [mean $arrivals]
+    puts [format "tap round %d: %-40s %5d sinks mean %.3f ns" $round $tap [llength $arrivals] $tap_mean]
+    if {$tap_mean >= $latest - $tap_tolerance} { continue }
+    set tap_net [$block findNet $tap]
+    set tap_buffer ""
+    foreach iterm [$tap_net getITerms] { if {[$iterm isOutputSignal]} { set tap_buffer [$iterm getInst] } }
+    set input [$tap_buffer findITerm A]
+    set feed [$input getNet]
+    incr tap_delays
+    set delay [odb::dbInst_create $block $tap_delay_master clock_tap_delay$tap_delays]
+    [$delay findITerm A] connect $feed
+    set net [odb::dbNet_create $block clock_tap_delay${tap_delays}_net]
+    $net setSigType CLOCK
+    [$delay findITerm X] connect $net
+    $input disconnect
+    $input connect $net
+    lassign [center $tap_buffer] x y
+    put $delay $x [expr {$y + 4.0}]
+    lappend tree_nets $net
+    incr delayed
+  }
+  puts "tap round $round: target [format %.3f $latest] ns, $delayed taps delayed"
+  if {!$delayed} { break }
+}
+
+# balance: leaf nets of free registers and SRAM clock pins arrive about a gate's delay ahead of the gated registers,
+# so each leaf net that is early by more than the tolerance gets one more buffer ahead of its sinks, a round at a
+# time; behind a gate the buffer follows the gate; at 0.12 ns five rounds left 0.5 ns of spread after routing
+set balance_tolerance 0.08
 set macro_tolerance 0.06
 set pad_count 0
 set pads {}
 set kept_out {}
-for {set round 0} {$round < 5} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
   sta::worst_slack -max
   set leaf_nets [dict create]

@@ -65,7 +65,76 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $changed] new or resized cells, $rerouted nets routed again"
 global_route -end_incremental -congestion_report_file $out/[file rootname [file tail $::env(OUT_ODB)]]_congestion.rpt
-detailed_route -output_drc $out/[file rootname [file tail $::env(OUT_ODB)]]_drc.rpt -drc_report_iter_step 0 -verbose 1
+set stage [file rootname [file tail $::env(OUT_ODB)]]
+detailed_route -output_drc $out/${stage}_drc.rpt -drc_report_iter_step 0 -verbose 1
+
+# antennas on the routed result: a diode beside each gate over the ratio, legalized with every other cell
+# locked, then the diode's net and the nets of the cells next to it routed again; diodes that repair_antennas
+# placed against routed pins left two pins without access (DRT-1231)
+proc antenna_pins {report} {
+  set found {}
+  set handle [open $report r]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^Net: (\S+)} $line -> net]} { continue }
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} { continue }
+    if {[string match *VIOLATED* $line] && [lsearch -exact $found [list $net $pin]] < 0} { lappend found [list $net $pin] }
+  }
+  close $handle
+  return $found
+}
+
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_count 0
+for {set pass 1} {$pass <= 2} {incr pass} {
+  check_antennas -report_file $out/${stage}_antenna$pass.rpt
+  set violations [antenna_pins $out/${stage}_antenna$pass.rpt]
+  puts "eco antennas, pass $pass: [llength $violations] gate pins over the ratio"
+  if {![llength $violations]} { break }
+
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  }
+  global_route -start_incremental
+  set diodes {}
+  foreach violation $violations {
+    lassign $violation net_name pin_name
+    set net [$block findNet [string map {\\ {}} $net_name]]
+    set gate [$block findInst [string map {\\ {}} [file dirname $pin_name]]]
+    if {$net eq "NULL" || $gate eq "NULL"} { error "eco: antenna report names $net_name $pin_name, not in the block" }
+    incr diode_count
+    set diode [odb::dbInst_create $block $diode_master ${stage}_diode$diode_count]
+    [$diode findITerm A] connect $net
+    set box [$gate getBBox]
+    $diode setLocation [$box xMin] [$box yMin]
+    $diode setPlacementStatus PLACED
+    lappend diodes $diode
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
+
+  set reroute {}
+  foreach diode $diodes {
+    set box [$diode getBBox]
+    set reach [micron 3.0]
+    foreach inst [$block getInsts] {
+      set other [$inst getBBox]
+      if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach ||
+          [$other yMax] <= [$box yMin] || [$other yMin] >= [$box yMax]} { continue }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set reroute [$net getName] $net }
+      }
+    }
+  }
+  dict for {name net} $reroute {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "eco antennas, pass $pass: [llength $diodes] diodes, [dict size $reroute] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $out/${stage}_antenna${pass}_drc.rpt -drc_report_iter_step 0 -verbose 1
+}
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose

@@ -27,15 +27,13 @@ foreach inst [find_macros] {
 }
 set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
 
-# die 4u x 3u, core inset by the margins: (4u - 2mx)(3u - 2my) = core area
+# outline fixed at RTL freeze, core inset by the margins
 set mx $core_margin_x
 set my $core_margin_y
-set linear [expr {8.0 * $my + 6.0 * $mx}]
-set unit [expr {($linear + sqrt($linear * $linear - 48.0 * (4.0 * $mx * $my - $core_target))) / 24.0}]
-set core_width [expr {ceil((4.0 * $unit - 2.0 * $mx) / (2.0 * $site_width)) * 2.0 * $site_width}]
-set core_height [expr {ceil((3.0 * $unit - 2.0 * $my) / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2.0 * $mx}]
-set die_height [expr {$core_height + 2.0 * $my}]
+set die_width $die_width_um
+set die_height $die_height_um
+set core_width [expr {$die_width - 2.0 * $mx}]
+set core_height [expr {$die_height - 2.0 * $my}]
 set core_lx $mx
 set core_ly $my
 set core_ux [expr {$mx + $core_width}]
@@ -157,8 +155,7 @@ puts $handle "  synthesized                  [format %.1f [dict get $figures std
 puts $handle "  scan swap                    [format %.1f [dict get $figures scan_swap_area_um2]] um2"
 puts $handle "macro area                     [format %.1f $macro_area] um2"
 puts $handle "core area target               [format %.1f $core_target] um2 = (cells + macros) / utilization"
-puts $handle "die                            4u x 3u, core inset by mx = $mx and my = $my um: (4u - 2mx)(3u - 2my) = core area"
-puts $handle "u                              [format %.3f $unit] um"
+puts $handle "die                            fixed at RTL freeze, core inset by mx = $mx and my = $my um"
 puts $handle "die                            [format %.2f $die_width] x [format %.2f $die_height] um"
 puts $handle "core                           [format %.2f $core_width] x [format %.2f $core_height] um"
 puts $handle "starting utilization           [format %.4f [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]"

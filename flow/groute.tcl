@@ -24,6 +24,11 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+# SRAM inputs read up to 0.4 ns less hold slack once extracted than here, on long input nets whose routes
+# the detailed router shortens, so their clock pins take 0.1 ns more than the clock's 0.05 ns in repair
+set sram_clock_pins [get_pins -of_objects [get_cells [lmap inst [find_macros] { $inst getName }]] -filter "name =~ *_CLK && name !~ *BIST*"]
+set_clock_uncertainty -hold 0.15 $sram_clock_pins
+
 # repair, then a fresh route of every net
 repair_design
 source $::env(FLOW_DIR)/slew_repair.tcl
@@ -34,6 +39,10 @@ global_route -congestion_iterations 50 -congestion_report_file $out/6_groute_con
 
 # antennas
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+
+# hold on the final routes, after the fresh route and the diodes
+estimate_parasitics -global_routing
+report_worst_slack -min
 check_placement -verbose
 check_antennas
 global_connect

@@ -21,7 +21,9 @@ set flop_pattern {^sg13g2_dfrbpq?_[0-9]+$}
 
 # floorplan
 set target_utilization 0.52
-set aspect_ratio [expr {3.0 / 4.0}]
+# outline at RTL freeze: 4:3 with the core at the utilization target for the frozen synthesis
+set die_width_um 2367.36
+set die_height_um 1776.60
 # margins on the site and row grids, so that the die's midpoint lies on a Metal4 track
 set core_margin_x 10.08
 set core_margin_y 11.34
@@ -65,6 +67,19 @@ set port_buffer sg13g2_buf_4
 # the shortest delay cell left a scan output 0.007 ns short of shift hold at the fast corner
 set scan_port_delay sg13g2_dlygate4sd3_1
 set timing_derate 0.05
+
+# spare cells
+# 0.5% of the 52,669 synthesized cells is 263 spares, met by 15 clusters of 18 gates (270): the centre one and
+# 4, 4, 3 and 3 along the west, east, south and north arms at the pitch below. Every kind takes drive 2, the only
+# drive that the subset keeps for and2, or2 and mux2.
+set spare_kinds {nand2 sg13g2_nand2_2 4 nor2 sg13g2_nor2_2 4 and2 sg13g2_and2_2 2 or2 sg13g2_or2_2 2
+  inv sg13g2_inv_2 3 mux2 sg13g2_mux2_2 1 buf sg13g2_buf_2 2}
+set spare_arms {west 4 east 4 south 3 north 3}
+set spare_cluster_pitch 250.0
+set spare_cluster_rows 3
+set spare_clearance 20.0
+# the Liberty default fanout limit, which sign-off holds on every net of an IHP design
+set spare_tie_fanout 8
 
 # reports: group, path kind, from, to
 set report_groups {

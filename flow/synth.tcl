@@ -19,8 +19,25 @@ read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $::env(TOP) {
 setattr -unset init
 hierarchy -check -top $::env(TOP)
 set adder_map {}
-if {$synth_adder_map ne ""} { set adder_map [list -extra-map $synth_adder_map] }
-synth -top $::env(TOP) {*}$adder_map
+if {$synth_adder_map ne ""} { set adder_map [list -map $synth_adder_map] }
+
+# flops are kept from the fine stage on, and the gate-level passes leave out opt_dff, which ignores keep;
+# otherwise 536 registers whose inputs ABC finds constant or unread (bit 1 of a square, the low bits of the
+# upper Booth half) become constants, and the comparison of the netlist with the RTL loses them
+synth -top $::env(TOP) -run :fine
+setattr -set keep 1 t:\$*dff* t:\$*dffe* t:\$dffsr*
+opt -fast -full
+memory_map
+opt -full
+techmap -map +/techmap.v {*}$adder_map
+opt_expr
+opt_merge
+opt_clean
+abc
+opt_expr
+opt_merge
+opt_clean
+synth -top $::env(TOP) -run check:
 opt_clean -purge
 
 # registers keep their RTL names

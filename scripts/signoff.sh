@@ -39,11 +39,14 @@ step check-cells make check-cells
 step check-cells-fails make check-cells-fails
 step check-floorplan make check-floorplan
 step check-floorplan-fails make check-floorplan-fails
+step spare-cells-fails make spare-cells-fails
 step scan-sim make scan-sim
 step scan-sim-fails make scan-sim-fails
 step four-state-sim make four-state-sim
 step four-state-sim-final make four-state-sim FOUR_STATE_NETLIST=build/flow/6_final.v
 step four-state-sim-fails make four-state-sim-fails
+step abstract-check make abstract-check
+step abstract-check-fails make abstract-check-fails
 
 echo "$passed passed, $failed failed:$missed"
 [ "$failed" -eq 0 ]

@@ -1,4 +1,5 @@
-# a placed design with one macro turned, one stream pin moved to the north edge and one chain cut
+# a placed design with one macro turned, one stream pin moved to the north edge, one chain cut and the die
+# widened by two sites
 read_db $::env(IN_ODB)
 set block [ord::get_db_block]
 
@@ -22,5 +23,7 @@ foreach bpin [[$block findBTerm {m_axis_tvalid}] getBPins] {
 foreach inst [$block getInsts] {
   if {[string match *u_scan_out_3 [$inst getName]]} { [$inst findITerm B] disconnect }
 }
+
+$block setDieArea [odb::Rect new_rect 0 0 [expr {[$die xMax] + 960}] [$die yMax]]
 
 write_db $::env(OUT_ODB)
