@@ -71,7 +71,7 @@
       "+test=scan +seed=1",
       "+test=tiles",
       "+test=drain,halves,cut",
-      "+test=release,sets,resync,collide"
+      "+test=release,sets,resync,collide,resync_walk"
     ],
     "timescale": "1ns/1ps"
   },

@@ -207,10 +207,10 @@ The walker takes pings in arrival order and walks each in serpentine order: row 
 per ``clk`` cycle. A pixel takes one slot, an empty row of the footprint takes one empty slot, and the first
 pixel of a row follows the last pixel of the previous row in the next slot. The first pixel of a ping takes the
 slot after the previous ping's last pixel whenever the ping has been received by then (back-to-back pings).
-The walker takes no ping while ``RUN`` is 0, during the initialization after a core reset, or from the end of a
-tile's last ping until its readout has ended. A tile's first ping is taken only once the previous tile's last
-pixel has left the interferometry pipeline for the output buffer, and only with a committed register set (see
-Register set).
+The walker takes no ping while ``RUN`` is 0, during the initialization after a core reset or after the discard
+of ``RESYNC``, or from the end of a tile's last ping until its readout has ended. A tile's first ping is taken
+only once the previous tile's last pixel has left the interferometry pipeline for the output buffer, and only
+with a committed register set (see Register set).
 
 Bubble rule
 ~~~~~~~~~~~
@@ -393,11 +393,11 @@ ignore writes.
    * - 0x008
      - ``STATUS``
      - RO
-     - bit 0 ``INIT``: initialization after reset in progress. Bit 1 ``WALK``: a ping is being walked or its
-       updates are in flight. Bit 2 ``READOUT``: a readout is in progress. Bits 4:3 ``HELD``: pings received and
-       not yet walked (0 to 2). Bit 5 ``STAGED``: a committed set waits for its tile. Bit 6 ``CHANGED``: a set
-       register has been written since the last commit. Bit 7 ``RESYNC``: pings are being discarded up to the
-       next tile end.
+     - bit 0 ``INIT``: the tile memories are being zeroed, after a core reset or a discard. Bit 1 ``WALK``: a
+       ping is being walked or its updates are in flight. Bit 2 ``READOUT``: a readout is in progress. Bits 4:3
+       ``HELD``: pings received and not yet walked (0 to 2). Bit 5 ``STAGED``: a committed set waits for its
+       tile. Bit 6 ``CHANGED``: a set register has been written since the last commit. Bit 7 ``RESYNC``: pings
+       are being discarded up to the next tile end.
    * - 0x010
      - ``PITCH``
      - RW
@@ -599,13 +599,16 @@ edge of ``clk`` after ``rst_n`` is released.
      - Both of the above.
 
 A core reset alone cannot tell from the input stream whether it fell inside a tile. The sample beats of a ping
-cut by the reset arrive without a header and are discarded (see Malformed pings). Pings that follow are taken
-as a new tile unless software writes ``RESYNC``: the walker then discards every queue entry, held or arriving,
+cut by the reset arrive without a header and are discarded (see Malformed pings). Pings that follow are taken as
+a new tile unless software writes ``RESYNC``: the walker then discards every queue entry, held or arriving,
 whether or not ``RUN`` is 1, up to and including the next one whose ``last`` flag is set; that tile end makes no
-readout, and the next ping starts a tile. ``PING_COUNT`` does not count discarded pings. After a core reset alone
-in mid-tile, software writes ``RESYNC`` before it sets ``RUN``, so that the output resumes with the next whole
-tile. A core reset during a readout ends the output tile early: ``m_axis_tuser`` marks the first pixel of every
-tile, and a receiver takes it as the start of a new tile and drops any tile it has not finished.
+readout, and the next ping starts a tile. Once the discard has ended, the walk pipeline is empty and no readout
+runs, the tile memories are zeroed by the same 512-cycle pass as after a core reset, shown by ``STATUS.INIT``, so
+that pings walked before ``RESYNC`` never reach a readout. The next ping is walked after that pass.
+``PING_COUNT`` does not count discarded pings. After a core reset alone in mid-tile, software writes ``RESYNC``
+before it sets ``RUN``, so that the output resumes with the next whole tile. A core reset during a readout ends
+the output tile early: ``m_axis_tuser`` marks the first pixel of every tile, and a receiver takes it as the start
+of a new tile and drops any tile it has not finished.
 
 No port accepts a transfer while the logic behind it is in reset. The held address, write data and read data
 of the bridge are never reset, so the other domain's reset cannot change them while they are sampled. A read

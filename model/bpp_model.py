@@ -794,6 +794,7 @@ class Bpp:
             if record.header.last:
                 self.discard = False
                 self.tile_first = True
+                self.clear_tiles(max(start, self.drain_until, self.readout_until))
             return
 
         if self.tile_first and self.staged:
@@ -852,6 +853,12 @@ class Bpp:
         self.drain_until = end + record.drain_latency
         if record.header.last:
             self.finish_tile(self.drain_until, record)
+
+    def clear_tiles(self, begin):
+        # the initialization pass again, after the walk pipeline and any readout are done
+        self.tiles.clear()
+        self.init_end = begin + self.corner("init")
+        self.activity.append((begin, self.init_end))
 
     def finish_tile(self, done, record):
         until = done + self.readout_length + record.tail_latency

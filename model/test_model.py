@@ -160,7 +160,7 @@ def test_changed_set_holds_the_first_ping_until_a_commit():
 
 def test_resync_discards_up_to_a_tile_end():
     script = [("idle", 600), ("write", model.REG_CONTROL, model.CONTROL_RESYNC), ("check", model.REG_STATUS, None)]
-    script += small_ping(0) + small_ping(1) + [("idle", 200), ("check", model.REG_STATUS, None), run_and_commit()]
+    script += small_ping(0) + small_ping(1) + [("idle", 800), ("check", model.REG_STATUS, None), run_and_commit()]
     script += small_ping(1) + [("wait_tiles", 1), ("end",)]
     result = model.run_case(script)
     block, _ = model.run_script(script, model.Corner("middle"))
@@ -169,6 +169,36 @@ def test_resync_discards_up_to_a_tile_end():
                  ["discard", "discard", "walk", "readout"], "trace")
     expect_equal(block.counters["ping"], 1, "pings walked")
     expect_equal(block.counters["tile"], 1, "readouts")
+
+
+
+def sample_ping(last):
+    script = [("beat", model.encode_header(0, 0, 10, 20, 0, 0, 1, last), 1, 0)]
+    word = model.encode_sample(60, 30, -40, 20)
+    script += [("beat", word, 0, int(k == model.PING_SAMPLES - 1)) for k in range(model.PING_SAMPLES)]
+    return script
+
+
+def test_resync_in_mid_tile_clears_the_tile():
+    alone = [run_and_commit()] + sample_ping(1) + [("wait_tiles", 1), ("end",)]
+    expected = model.run_case(alone)
+    cut = [run_and_commit()] + sample_ping(0) + [("wait_held", 0)]
+    cut += [("write", model.REG_CONTROL, model.CONTROL_RUN | model.CONTROL_RESYNC)] + sample_ping(1)
+    cut += [("idle", 800), ("check", model.REG_STATUS, None)] + sample_ping(1) + [("wait_tiles", 1), ("end",)]
+    result = model.run_case(cut)
+    block, _ = model.run_script(cut, model.Corner("middle"))
+    expect_equal(block.checks, [0], "STATUS after the clear")
+    expect_equal([entry[0] for entry in result.trace if entry[0] in ("discard", "walk", "readout")],
+                 ["walk", "discard", "walk", "readout"], "trace")
+    if not any(tdata >> 16 for tdata, _, _ in expected.beats):
+        raise AssertionError("the ping alone reads out as zero")
+    differing = sum(1 for mine, theirs in zip(result.beats, expected.beats) if mine != theirs)
+    expect_equal(differing, 0, "pixels of the readout after the discard that differ from the ping alone")
+    try:
+        model.run_case(cut[:cut.index(("idle", 800))] + [("idle", 200), ("check", model.REG_STATUS, None), ("end",)])
+    except model.TimingAmbiguity:
+        return
+    raise AssertionError("a STATUS read during the clear pass was allowed")
 
 
 if __name__ == "__main__":

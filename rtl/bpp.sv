@@ -258,6 +258,7 @@ module bpp #(
   // footprint walker
   logic        accum_init0;
   logic        accum_init1;
+  logic        clear_request;
   logic        readout_drained;
   logic        tile_done;
   logic [22:0] distance_square;
@@ -309,6 +310,7 @@ module bpp #(
     .set_load       (set_load),
     .resync_request (resync_request),
     .status_resync  (status_resync),
+    .clear_request  (clear_request),
     .distance_square(distance_square),
     .distance_far   (distance_far),
     .height0_square (height0_square),
@@ -485,6 +487,7 @@ module bpp #(
     .readout_clear    (readout_clear),
     .readout_data     (readout_data0),
     .clear_pending    (clear_pending0),
+    .clear_request    (clear_request),
     .status_init      (accum_init0),
     .even_enable      (tile0_even_enable),
     .even_write_enable(tile0_even_write_enable),
@@ -512,6 +515,7 @@ module bpp #(
     .readout_clear    (readout_clear),
     .readout_data     (readout_data1),
     .clear_pending    (clear_pending1),
+    .clear_request    (clear_request),
     .status_init      (accum_init1),
     .even_enable      (tile1_even_enable),
     .even_write_enable(tile1_even_write_enable),

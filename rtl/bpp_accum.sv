@@ -19,6 +19,7 @@ module bpp_accum (
   output logic [63:0] readout_data,
   output logic        clear_pending,
 
+  input  logic        clear_request,
   output logic        status_init,
 
   // tile banks
@@ -157,6 +158,9 @@ module bpp_accum (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      init_active <= 1'b1;
+      init_address <= 9'd0;
+    end else if (clear_request) begin
       init_active <= 1'b1;
       init_address <= 9'd0;
     end else if (init_active) begin

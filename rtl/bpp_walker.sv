@@ -40,6 +40,7 @@ module bpp_walker (
   output logic        set_load,
   input  logic        resync_request,
   output logic        status_resync,
+  output logic        clear_request,
 
   // geometry of both channels, 4 cycles after the slot
   output logic [22:0] distance_square,
@@ -150,6 +151,7 @@ module bpp_walker (
   logic        walk_ready;
   logic        set_choose;
   logic        discard;
+  logic        clear_waiting;
   logic        readout_seen;
   logic        release_pending;
   logic        release_pending_half;
@@ -173,7 +175,7 @@ module bpp_walker (
   // one before, so held pings follow each other with no idle slot
   assign generator_free = !generator_active | (generator_emit & generator_last);
   assign walk_ready = cfg_run & !status_init & !readout_busy & (tile_state == TILE_OPEN) & generator_free
-                    & !entry_busy[entry_next] & !release_pending;
+                    & !entry_busy[entry_next] & !release_pending & !clear_waiting;
 
   // a tile's first entry settles its register set one cycle ahead, so that the set in force is loaded when the
   // entry is taken; it also waits for an empty walk pipeline, which matters only after a resynchronization
@@ -207,6 +209,21 @@ module bpp_walker (
   end
 
   assign status_resync = discard;
+
+  // tile memory clear after a discard
+  // the walked pings of the cut tile are still in the tile memory, so the end of a discard restarts the
+  // accumulators' initialization pass once the walk pipeline and any readout are done
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_waiting <= 1'b0;
+    end else if (discard & accept & ping_last) begin
+      clear_waiting <= 1'b1;
+    end else if (clear_request) begin
+      clear_waiting <= 1'b0;
+    end
+  end
+
+  assign clear_request = clear_waiting & !pipeline_busy & !readout_busy & (tile_state == TILE_OPEN);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
