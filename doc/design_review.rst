@@ -6,7 +6,7 @@ were given only the requirements and the plan. They worked concrete cases throug
 operation, limits and mode changes, and budgets) and reported only faults they could show with a failing case.
 The plan was then fixed, and the *Specification* describes the fixed plan. A later change to the architecture is
 reviewed in the same way, and its findings are added below. R14 to R19 were found later by reading the plan and the
-requirements again, and R20 to R26 by reading the results of the first whole sign-off run.
+requirements again, R20 to R26 by reading the results of the first whole sign-off run, and R27 by the bench test of requests that meet.
 
 .. list-table::
    :header-rows: 1
@@ -218,6 +218,14 @@ requirements again, and R20 to R26 by reading the results of the first whole sig
      - 270 spare gates in 15 clusters on the middle column and band, inputs tied low, marked so that no repair
        removes them.
      - ``make check-cells``, ``make spare-cells-fails``
+
+   * - R27
+     - ``RESYNC`` written in mid-tile while ``RUN`` is 1 leaves the walked pings' updates in the tile memory, and
+       they come out in the next tile, which the *Tile readout* section says starts from zero.
+     - high
+     - Once the discard has ended and the walk and any readout are done, the walker restarts the accumulators'
+       512-cycle initialization pass, shown by ``STATUS.INIT``. The model clears its tiles at the same point.
+     - bench test ``resync_walk``, model test ``test_resync_in_mid_tile_clears_the_tile``
 
 The budget review also worked through the checks below and found no fault in them. It noted that the 2.7 ns
 insertion cap holds only with trunk buffers about 300 um or more apart, which the plan requires.

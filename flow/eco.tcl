@@ -98,8 +98,11 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   set diodes {}
   foreach violation $violations {
     lassign $violation net_name pin_name
-    set net [$block findNet [string map {\\ {}} $net_name]]
-    set gate [$block findInst [string map {\\ {}} [file dirname $pin_name]]]
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $net_name]] }
+    set gate_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+    set gate [$block findInst $gate_name]
+    if {$gate eq "NULL"} { set gate [$block findInst [string map {\\ {}} $gate_name]] }
     if {$net eq "NULL" || $gate eq "NULL"} { error "eco: antenna report names $net_name $pin_name, not in the block" }
     incr diode_count
     set diode [odb::dbInst_create $block $diode_master ${stage}_diode$diode_count]

@@ -39,10 +39,6 @@ global_route -congestion_iterations 50 -congestion_report_file $out/6_groute_con
 
 # antennas
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-
-# hold on the final routes, after the fresh route and the diodes
-estimate_parasitics -global_routing
-report_worst_slack -min
 check_placement -verbose
 check_antennas
 global_connect
