@@ -5,14 +5,15 @@ Integration
 instance is a flat layout with eight SRAM macros, signal pins on Metal3 and Metal4 at the outline, and its supply
 on TopMetal1 straps that the chip's TopMetal2 grid joins from above. This chapter gives what the top level needs
 to place, connect, time and check the block. Unless a figure names another run, it comes from ``make signoff``
-at ``450d95f`` (run record *Full pass*).
+at ``73b6ae4`` (run record *Release 1.0*).
 
 Views
 -----
 
 ``make handoff`` writes the views under ``build/handoff`` from the final database ``6_final.odb``. The abstract,
-netlist, SDC and SPEF are written in one OpenROAD session, and the Liberty model of each corner in a session of
-its own, so that no model takes another corner's delays.
+netlist and SPEF are written in one OpenROAD session, the SDC of each mode in a session of its own, and the Liberty
+model of each mode and corner in a session of its own, so that no model takes another corner's delays or another
+mode's constraints.
 
 .. list-table::
    :header-rows: 1
@@ -30,29 +31,45 @@ its own, so that no model takes another corner's delays.
      - ``write_abstract_lef -bloat_occupied_layers``: outline, signal pins, ``VDD`` and ``VSS`` on TopMetal1,
        and an obstruction over the whole outline on Metal1 to TopMetal1
    * - Liberty
-     - ``bpp_slow.lib``, ``bpp_typ.lib``, ``bpp_fast.lib``
-     - ``write_timing_model`` from the functional SDC and ``bpp.spef``, one session per corner (slow 1.08 V
-       125 C, typical 1.20 V 25 C, fast 1.32 V -40 C)
+     - ``bpp_func_slow.lib``, ``bpp_func_typ.lib``, ``bpp_func_fast.lib``, ``bpp_shift_slow.lib``,
+       ``bpp_shift_typ.lib``, ``bpp_shift_fast.lib``
+     - ``write_timing_model`` from the SDC of the mode and the SPEF of the corner, one session for each mode and
+       corner (slow 1.08 V 125 C, typical 1.20 V 25 C, fast 1.32 V -40 C)
    * - netlist
      - ``bpp.v``
-     - ``write_verilog`` of the final database, flat, with fill, tie and antenna cells and without supply pins
+     - ``write_verilog`` of the final database, flat, with fill, tie, spare and antenna cells and without supply
+       pins
    * - parasitics
-     - ``bpp.spef``
-     - ``extract_parasitics`` with the kit's OpenRCX rules (``IHP_rcx_patterns.rules``)
+     - ``bpp_slow.spef``, ``bpp_typ.spef``, ``bpp_fast.spef``
+     - ``extract_parasitics`` with the kit's OpenRCX rules (``IHP_rcx_patterns.rules``), written once for each
+       corner
+   * - corners
+     - ``bpp_corners.txt``
+     - the standard-cell corner, extraction rules, SPEF and the two Liberty models of each corner
    * - constraints
-     - ``bpp_func.sdc``
-     - ``write_sdc`` after ``flow/bpp_func.sdc`` is read on the routed block, so every port delay is written
-       against the register that the SDC chose as its reference
+     - ``bpp_func.sdc``, ``bpp_shift.sdc``
+     - ``write_sdc`` after ``flow/bpp_func.sdc`` or ``flow/bpp_shift.sdc`` is read on the routed block at the
+       three corners, so every port delay is written against the register that the SDC chose as its reference
    * - cell list
      - ``bpp_cells.txt``
-     - ``scripts/check_cells.py`` on ``6_final.v``: instances outside the cell subset (0)
+     - ``scripts/check_cells.py`` on the synthesized, placed and final netlists and on ``6_final.def``:
+       instances of each kind and instances outside the cell subset (0 in each file)
 
-The SPEF, the SDC and the check of the views are not settled. The flow at this revision writes one SPEF, from the
-kit's rules, which are nominal only, and every Liberty corner reads it, while the sign-off takes slow and fast RC
-as the nominal capacitance times 1.12 and 0.88. It writes the SDC of ``func`` only, so no view models ``shift``. A
-SPEF for each corner, an SDC for each mode and a check that compares each Liberty model with the routed block at
-its corner are being added to ``make handoff``. Until they have been through a whole run, the slow and fast
-Liberty models rest on nominal RC and no view has been compared with the block.
+The kit's extraction rules have one RC corner, the nominal one, so the three SPEF files hold the same extraction
+and the slow and fast Liberty models rest on nominal RC. The sign-off instead times the slow and fast corners with
+the nominal wire capacitance times 1.12 and 0.88. A top level that times the block from its Liberty models at the
+slow and fast corners therefore sees the block's internal wire delays at nominal RC.
+
+``make abstract-check`` compares each Liberty model with the routed block at its mode and corner, timed in a
+session of its own on the same SPEF and SDC and without derates, since the top applies its own. It compares the
+setup and hold of seven input ports and the clock-to-output delay of seven output ports in ``func``, and three scan
+inputs and two scan outputs in ``shift``, against a tolerance of 0.05 ns, the hold uncertainty of both clocks.
+``make abstract-check-fails`` must fail on a copy of ``bpp_func_slow.lib`` with the clock-to-output arc of
+``m_axis_tvalid`` scaled by 1.1 and on a copy without the hold arc of ``ahb_hsel``. On the views of this run both
+damaged copies failed, and every Liberty model agreed with the routed block, 174 figures in all. The models' input
+setup times lie below the block's, by up to 0.042 ns at the slow corner, and their input hold times above it by as
+much, while the clock-to-output delays agree within 0.002 ns. A top level that times the block from its models
+should therefore keep 0.05 ns of setup margin on the block's inputs.
 
 Some figures rest on typical-only or abstract SRAM models and are estimates.
 
@@ -62,10 +79,10 @@ Some figures rest on typical-only or abstract SRAM models and are estimates.
 
    * - figure
      - model it rests on
-   * - power, 104.5 mW (estimate)
+   * - power, 104.5 mW (estimate, ``make signoff`` at ``450d95f``)
      - the typical corner alone, activity of the bench run ``test=workload`` simulated without cell delays (no
        glitch power), and the SRAM power of the kit's typical SRAM Liberty (37.7 mW of the total)
-   * - static IR drop, 0.13% and 0.16% (estimate)
+   * - static IR drop, 0.13% and 0.16% (estimate, ``make signoff`` at ``450d95f``)
      - the power above, with each SRAM's current at its Metal4 supply pins, since the abstract SRAM view has no
        internal grid
    * - clock slew limit of 150 ps
@@ -73,7 +90,7 @@ Some figures rest on typical-only or abstract SRAM models and are estimates.
    * - hold at the SRAM inputs at the fast corner
      - the kit's fast SRAM Liberty, which is characterized at -55 C, against -40 C for the standard cells
    * - slow and fast Liberty models of ``bpp`` (estimate)
-     - nominal RC, as above
+     - nominal RC, since the kit's extraction rules have one RC corner
 
 The SRAM macros are black boxes in DRC and LVS. The kit's own views are used for them unchanged.
 
@@ -86,9 +103,9 @@ is 4,230 Metal3 tracks of 0.42 um, with track offset 0 on every signal layer, so
 chip's Metal4 and Metal3 track grid has every pin on a track in each orientation allowed below.
 
 Pins are placed by interface. Positions are pin centres, read from ``6_final.def`` of ``make signoff`` at
-``450d95f``, and the database put through the two-round ECO on the same routing has the same pins. Each pin
-is a 0.20 x 0.72 um rectangle on Metal4 at the north and south edges, and 0.72 x 0.20 um on Metal3 at the west
-and east edges, touching the outline. The position of every pin is in ``bpp.lef``.
+``73b6ae4``, whose pin section is the same as that of ``make signoff`` at ``450d95f``. Each pin is a 0.20 x 0.72 um
+rectangle on Metal4 at the north and south edges, and 0.72 x 0.20 um on Metal3 at the west and east edges, touching
+the outline. The position of every pin is in ``bpp.lef``.
 
 .. list-table::
    :header-rows: 1
@@ -178,21 +195,26 @@ has a tree of its own.
 
 The stream neighbours run on ``core_clk`` and exchange data with the block synchronously, so their interface
 registers must be clocked at the block's insertion delay. The port budgets count from the mean clock arrival over
-the clock's registers (the mean column), so the clock at the neighbours' interface registers must arrive later
-than the clock at the block's ``clk`` pin by that mean, at every corner. The port registers lie within 0.140 ns of
-that mean at the slow corner (limit 0.5 ns). The insertion delay to every flop and SRAM clock pin is capped at 2.7
-ns at the slow corner with OCV (``make clock-check``), and the neighbours' designs assume that cap. The skew with
-the OCV spread is limited to 0.6 ns and stands at 0.735 ns, an open row in ``signoff/pending``.
+the clock's registers (the mean column), so the clock at the neighbours' interface registers must arrive later than
+the clock at the block's ``clk`` pin by that mean, at every corner. The port registers lay within 0.140 ns of that
+mean at the slow corner (limit 0.5 ns) in ``make signoff`` at ``450d95f``. The insertion delay to every flop and
+SRAM clock pin is capped at 2.7 ns at the slow corner with OCV (``make clock-check``), and the neighbours' designs
+assume that cap. The skew with the OCV spread is limited to 0.6 ns. Both limits are met in this run, as the table
+shows.
 
-The table is the one place for these figures, which change with every routed build. Delays are in ns from the
-clock port to the clock pins of the flops and SRAM macros, on parasitics extracted from the routed database of
-``make signoff`` at ``450d95f``, with a ``sg13g2_buf_4`` driving the port. Least is the earliest arrival of the
+The table is the one place for these figures, which change with every routed build. Delays are in ns from the clock
+port to the clock pins of the flops and SRAM macros, on parasitics extracted from the routed database of
+``make signoff`` at ``73b6ae4``, with a ``sg13g2_buf_4`` driving the port. Least is the earliest arrival of the
 early analysis and greatest the latest of the late analysis. With OCV means the SDC's 5% derate. Skew is the
-greatest less the least with OCV. The slow and fast rows with OCV are the ``final_clock_*.txt`` reports of that
-run (``flow/report_cts.tcl``). The typical rows, and every figure without OCV, are from the same script on the same
-database, at the typical corner and with the functional SDC's ``set_timing_derate`` lines removed. The mean is the
-sign-off's ``clock_arrival`` figure over the clock's registers, midway between early and late with OCV. The Liberty
-column is the clock tree path of the hand-off model (rise), which has no driver on the clock port and no OCV.
+greatest less the least with OCV. The slow and fast rows with OCV are the ``final_clock_*.txt`` reports of that run
+(``flow/report_cts.tcl``). The typical rows, and every figure without OCV, are from the same script on a copy of
+the same database, at the typical corner and with the functional SDC's ``set_timing_derate`` lines removed. On the
+copy with the SDC unchanged, the script gives the run's slow report exactly. The mean is the sign-off's
+``clock_arrival`` figure over the clock's registers, midway between early and late with OCV. The mean column is
+that of ``make signoff`` at ``450d95f`` (run record *Full pass*) and has not been read from this run. The tree has
+changed since then, and the late mean of ``flow/report_cts.tcl`` for ``core_clk`` at the slow corner moved from
+2.006 to 2.106 ns. The Liberty column is the clock tree path of the hand-off model of ``func`` (rise), which has no
+driver on the clock port and no OCV. The models of ``shift`` give the same clock tree paths.
 
 .. list-table::
    :header-rows: 1
@@ -204,78 +226,79 @@ column is the clock tree path of the hand-off model (rise), which has no driver 
      - skew, OCV
      - least, no OCV
      - greatest, no OCV
-     - mean
+     - mean (``450d95f``)
      - Liberty
    * - ``core_clk``
      - slow
-     - 1.622
-     - 2.357
-     - 0.735
-     - 1.706
-     - 2.244
+     - 1.758
+     - 2.337
+     - 0.579
+     - 1.851
+     - 2.226
      - 1.926
-     - 1.612 to 2.145
+     - 1.757 to 2.128
    * - ``core_clk``
      - typical
-     - 1.055
-     - 1.542
-     - 0.487
-     - 1.110
-     - 1.468
+     - 1.140
+     - 1.536
+     - 0.396
+     - 1.199
+     - 1.462
      - 1.242
-     - 1.053 to 1.408
+     - 1.143 to 1.403
    * - ``core_clk``
      - fast
-     - 0.739
-     - 1.092
-     - 0.353
-     - 0.778
-     - 1.040
+     - 0.799
+     - 1.097
+     - 0.298
+     - 0.841
+     - 1.045
      - 0.864
-     - 0.743 to 1.003
+     - 0.807 to 1.009
    * - ``fabric_clk``
      - slow
-     - 0.581
-     - 0.786
-     - 0.205
-     - 0.612
-     - 0.749
+     - 0.571
+     - 0.796
+     - 0.225
+     - 0.601
+     - 0.758
      - 0.690
-     - 0.458 to 0.586
+     - 0.446 to 0.594
    * - ``fabric_clk``
      - typical
-     - 0.375
-     - 0.517
-     - 0.142
-     - 0.395
-     - 0.493
+     - 0.370
+     - 0.522
+     - 0.152
+     - 0.389
+     - 0.497
      - 0.441
-     - 0.299 to 0.390
+     - 0.292 to 0.393
    * - ``fabric_clk``
      - fast
-     - 0.257
-     - 0.358
-     - 0.101
-     - 0.270
-     - 0.341
+     - 0.253
+     - 0.359
+     - 0.106
+     - 0.266
+     - 0.342
      - 0.299
-     - 0.212 to 0.278
+     - 0.208 to 0.279
 
-The Liberty figures lie about 0.1 ns below those without OCV because the model has no port driver. A chip that
-drives ``clk`` more weakly than a ``sg13g2_buf_4`` into 20 fF adds the difference to every figure.
+The Liberty figures lie below those without OCV, by up to 0.10 ns on ``core_clk`` and 0.16 ns on ``fabric_clk`` at
+the slow corner, because the model has no driver on the clock port. A chip that drives ``clk`` more weakly than a
+``sg13g2_buf_4`` into 20 fF adds the difference to every figure.
 
 Port timing
 -----------
 
 Every port is driven by ``sg13g2_buf_4`` and loaded with 20 fF in both modes (``[[timing.port]]`` of the limits),
-and every input and output of a stream or the AHB-Lite slave has a ``sg13g2_buf_4`` port buffer inside the block.
-A driver must therefore give a slew no worse than ``sg13g2_buf_4`` into the pin, and an output pin must see at most
+and every input and output of a stream or the AHB-Lite slave has a ``sg13g2_buf_4`` port buffer inside the block. A
+driver must therefore give a slew no worse than ``sg13g2_buf_4`` into the pin, and an output pin must see at most
 20 fF, so a longer wire needs a buffer of the chip's beside the pin. Input and output delays count from the clock
 edge at the mean clock arrival of the clock's registers, for which ``at_mean_arrival`` picks a reference register
 in the SDC. A maximum input delay is the latest time after that edge at which a driver's data reaches the pin, and
 the minimum input delay of 0 requires the data to hold until that edge. A maximum output delay is the time the
-receiver's path and setup may take before the next edge, and the minimum output delay of 0 requires the
-receiver's path to cover its own hold.
+receiver's path and setup may take before the next edge, and the minimum output delay of 0 requires the receiver's
+path to cover its own hold.
 
 .. list-table::
    :header-rows: 1
@@ -352,11 +375,12 @@ receiver's path to cover its own hold.
      -
      -
 
-Setup uncertainty is 3% of the period (0.255 ns on ``core_clk``, 0.6 ns on ``fabric_clk``, 1.5 ns in ``shift``)
-and hold uncertainty 0.05 ns. ``m_axis_tready`` has no pin register, because it drives the load enable of the
-output skid buffer. ``hresetn`` is released synchronously to ``hclk`` and takes the AHB-Lite input budget, with
-recovery and removal timed to its registers. The worst output setup slack was +2.958 ns (``s_axis_tready``, slow)
-and the worst output hold slack +0.133 ns (``ahb_hrdata[27]``, fast), both in ``func``.
+Setup uncertainty is 3% of the period (0.255 ns on ``core_clk``, 0.6 ns on ``fabric_clk``, 1.5 ns in ``shift``) and
+hold uncertainty 0.05 ns. ``m_axis_tready`` has no pin register, because it drives the load enable of the output
+skid buffer. ``hresetn`` is released synchronously to ``hclk`` and takes the AHB-Lite input budget, with recovery
+and removal timed to its registers. In ``make signoff`` at ``450d95f`` the worst output setup slack was +2.958 ns
+(``s_axis_tready``, slow) and the worst output hold slack +0.133 ns (``ahb_hrdata[27]``, fast), both in ``func``.
+The sign-off of this run met setup and hold at every port, mode and corner.
 
 Power grid
 ----------
@@ -381,16 +405,20 @@ rail         drop         limit    worst point                                  
 ============ ============ ======== ================================================ ===================
 ``VDD``      0.13% 1.6 mV 3%       ``u_accum0.sum_first[60]``, (2,347.25, 1,541.75) ``make signoff``
                                                                                     at ``450d95f``
+                                                                                    (*Full pass*)
 ``VSS``      0.16% 1.9 mV 3%       ``u_rotator1.partial_sum[0][84]``, (1,484.58,    ``make signoff``
                                    480.36)                                          at ``450d95f``
+                                                                                    (*Full pass*)
 ============ ============ ======== ================================================ ===================
 
-The load is the 104.5 mW of the bench run ``test=workload`` (518 us simulated) in ``func`` at
-the typical corner, so both figures are estimates (see *Views*). They hold only for the crossings given above. If
-the chip's straps lie elsewhere, the feed points must be written again with the chip's pitch and offset and the IR
-check run again. As an estimate, the drop along a strap between two feeds grows with the square of their spacing,
-so the chip's straps at a 400 um pitch would give about four times the figure, still well inside 3%. Straps that
-miss the short ``VDD`` segments at x = 21.32 and 2,320.60 um leave those segments fed only through the macro grid.
+The load is the 104.5 mW of the bench run ``test=workload`` (518 us simulated) in ``func`` at the typical corner,
+so both figures are estimates (see *Views*). The load and both figures come from ``make signoff`` at ``450d95f``
+(run record *Full pass*), because the power and IR figures of ``make signoff`` at ``73b6ae4`` have not been read.
+The figures hold only for the crossings given above. If the chip's straps lie elsewhere, the feed points must be
+written again with the chip's pitch and offset and the IR check run again. As an estimate, the drop along a strap
+between two feeds grows with the square of their spacing, so the chip's straps at a 400 um pitch would give about
+four times the figure, still well inside 3%. Straps that miss the short ``VDD`` segments at x = 21.32 and 2,320.60
+um leave those segments fed only through the macro grid.
 
 Resets
 ------
@@ -427,7 +455,7 @@ Test mode and scan chains
 scan outputs, which are held low while it is 0. ``scan_en`` is 1 during shift and opens every clock gate. Neither
 has a pin register. The tester drives ``clk`` and ``hclk`` at 50 ns (20 MHz) in shift.
 
-Every flop is a scan flop (``sg13g2_sdfrbpq_*``), 7,621 in eight chains from ``scan_in[i]`` to ``scan_out[i]``.
+Every flop is a scan flop (``sg13g2_sdfrbpq_*``), 7,660 in eight chains from ``scan_in[i]`` to ``scan_out[i]``.
 No chain mixes the two clocks, and no chain ends on the first stage of a synchronizer. The chains are stitched
 after global placement, by location, so their order changes with every placement and the tester's patterns must
 come from the netlist of the same run (``scan_chains.txt`` lists each chain's first and last flop).
@@ -443,45 +471,49 @@ come from the netlist of the same run (``scan_chains.txt`` lists each chain's fi
    * - 2
      - ``hclk``
      - 86
-     - ``make signoff`` at ``450d95f``
+     - ``make signoff`` at ``73b6ae4``
    * - 0, 1 and 3 to 7
      - ``clk``
-     - 1,076 or 1,077 each
-     - ``make signoff`` at ``450d95f``
+     - 1,082 each
+     - ``make signoff`` at ``73b6ae4``
 
-A load of the longest chain takes 1,077 shift cycles, 53.9 us at 20 MHz. ``make scan-sim`` shifted every chain of
-that run with a capture pulse between two loads. Only shift is timed. Capture, with ``scan_en`` at 0 and
-``test_mode`` at 1, has no SDC of its own. Each scan port has a delay cell behind its port buffer. At
-``450d95f`` it was ``sg13g2_dlygate4sd1_1``, and the scan output of chain 2, once checked, missed shift hold by
-0.007 ns at the fast corner on the two-round ECO database, so the flow now takes ``sg13g2_dlygate4sd3_1``, which
-has not been built yet.
+A load of the longest chain takes 1,082 shift cycles, 54.1 us at 20 MHz. ``make scan-sim`` shifted every chain of
+the final netlist of this run with a capture pulse between two loads and found no mismatch. Only shift is timed.
+Capture, with ``scan_en`` at 0 and ``test_mode`` at 1, has no SDC of its own. Each scan port has a
+``sg13g2_dlygate4sd3_1`` delay cell behind its port buffer, so that the paths from and to the scan ports meet hold
+in ``shift``. The sign-off of this run met hold at every scan port at every corner.
 
 Spare cells
 -----------
 
-Spare cells for a metal-only ECO are added to the placed design. They make up about 0.5% of the cells (see
-*Specification*, section *Size*) and hold two-input NAND, NOR, AND and OR gates, inverters, a two-input mux and
-buffers. They stand in clusters spread over the middle column and the middle band, each cluster
-with a tie-low cell whose net (``spare_<cluster>_low``) holds every spare input low, and their outputs are open.
-Every spare is named ``spare_<cluster>_<kind>_<index>`` and is marked don't-touch, so repair neither resizes,
-buffers nor removes it. Their place in the flow, the number of clusters and their contents are not settled, and no
-database of a whole run holds spares yet.
+Spare cells for a metal-only ECO are added after global placement and legalized with the rest of the design. The
+block holds 270 spare gates in 15 clusters of 18 on the cross of the middle band and the middle column, 250 um
+apart, and 60 tie-low cells, four in each cluster (see *Specification*, section *Spare cells*). The final database
+of this run holds all 330 cells, 22 in each cluster.
 
-A metal-only ECO takes the nearest spare of the kind it needs, opens the spare's inputs from the tie net,
-connects them and the output to the nets to be changed, and reroutes on Metal1 to Metal5 and their vias, so the
-base layers stay unchanged. The changed block is then extracted and timed again, checked for DRC, LVS and
-antennas, and its views are written again with ``make handoff``. Spares that are not used stay tied low.
+A spare is named ``spare_<cluster>_<kind>_<n>`` and a tie cell ``spare_<cluster>_tie_<n>``. Each tie cell drives
+the net ``spare_<cluster>_low_<n>``, which holds up to eight spare inputs low, and the spare outputs are open.
+Spares, tie cells and tie nets are marked dont_touch, so repair neither resizes, buffers nor removes them.
+
+A metal-only ECO takes the nearest spare of the kind it needs, clears its dont_touch mark and that of its tie net,
+opens the spare's inputs from the tie net, connects them and the output to the nets to be changed, and reroutes on
+Metal1 to Metal5 and their vias, so the base layers stay unchanged. The changed block is then extracted and timed
+again, checked for DRC, LVS and antennas, and its views are written again with ``make handoff``. Spares that are
+not used stay tied low.
 
 Antennas and density
 --------------------
 
-The block's flow repairs antennas at global routing with ``sg13g2_antennanp`` diodes (127 in the final netlist),
-and the sign-off checks every net of the block against the kit's antenna rules. Eleven nets failed, all rerouted
-by the ECO's hold repair (worst ratio 306.86 against 200, ``u_accum0.write_sum`` on Metal3), and they stand open in
-``signoff/pending``. The abstract carries no antenna data for the pins. The chip's antenna check of a net that
-enters the block must therefore be run on the merged layout, where each input pin reaches the gate of a buffer.
+The block's flow repairs antennas with ``sg13g2_antennanp`` diodes at global routing and again in the ECO, which
+checks the antennas of its own routes, places a diode beside each gate over the ratio, legalizes it with every
+other cell locked and routes the diode's net and its neighbours' nets again. The final database of this run holds
+129 diodes, 10 of them from the first ECO round (9 and then 1 in its two antenna passes) and none from the second.
+The sign-off's antenna check found no net or pin over the kit's antenna rules. It still reports a failure, because
+the row of ``signoff/pending`` for the eleven nets of ``make signoff`` at ``450d95f`` is still listed and nothing
+fails under it. The abstract carries no antenna data for the pins. The chip's antenna check of a net that enters
+the block must therefore be run on the merged layout, where each input pin reaches the gate of a buffer.
 
-The sign-off DRC ran the kit's 862 KLayout rules on the block with the SRAMs as black boxes and did not check
-density. The block holds standard-cell fill (``sg13g2_fill_*``) but no metal fill. Metal fill and the density
-checks on every layer, inside the outline too, are left to the chip, on the merged layout. The block's timing and
-IR figures contain no fill parasitics.
+The sign-off DRC of ``make signoff`` at ``450d95f`` ran the kit's 862 KLayout rules on the block with the SRAMs as
+black boxes and did not check density. The block holds standard-cell fill (``sg13g2_fill_*``) but no metal fill.
+Metal fill and the density checks on every layer, inside the outline too, are left to the chip, on the merged
+layout. The block's timing and IR figures contain no fill parasitics.

@@ -82,8 +82,13 @@ Size
 
 Cells are counted as the sign-off's size check counts them, without buffers and tie cells. The first estimate was
 about 32,000 cells, and the frozen synthesis came out above it by about 65%. The planned size is therefore
-corrected to 52,700 cells, the figure that the block's limits give as ``cells``. The measured row below is the one place for the measured count. A synthesis
-change may change it, and the row then takes the new figure with the run that made it.
+corrected to 52,700 cells, the figure that the block's limits give as ``cells``. The measured row below is the one
+place for the measured count. A synthesis change may change it, and the row then takes the new figure with the run
+that made it.
+
+The measured count is 189 cells (0.36%) above the planned 52,700. Synthesis now keeps every register from its fine
+stage on, so that registers whose inputs are constant or unread stay in the netlist as the RTL has them, and the
+count includes them.
 
 .. list-table::
    :header-rows: 1
@@ -102,9 +107,9 @@ change may change it, and the row then takes the new figure with the run that ma
      -
      - the block's limits (``cells``)
    * - measured
-     - 52,669, with 5,170 tie cells counted apart
-     - 7,621
-     - synthesis of the frozen RTL (``c70a6f9``) at ``CORDIC_STAGES`` 6, ``make signoff`` at ``450d95f``
+     - 52,889, with 5,196 tie cells counted apart
+     - 7,660
+     - synthesis at ``CORDIC_STAGES`` 6, ``make signoff`` at ``73b6ae4`` (run record *Release 1.0*)
 
 Backprojection pipeline
 -----------------------
