@@ -231,7 +231,7 @@ and tie cells (7.26 um2) for about 1,700 tied macro pins. The first outline foll
 The flop count is the uncertain term, because the units name about 3,700 registers before they are pipelined for
 the clock. The outline is recomputed from each synthesis until RTL freeze and then fixed. At RTL freeze
 (``c70a6f9``) it was fixed at 2,367.36 x 1,776.60 um, with a core of 2,347.20 x 1,753.92 um and a starting
-utilization of 0.5193 (``make signoff`` at ``450d95f``). The pair positions and pin spans below are derived for
+utilization of 0.5193 (``make signoff`` at ``450d95f``; 0.5206 at release 1.0, ``73b6ae4``, with the register-keeping synthesis). The pair positions and pin spans below are derived for
 the first outline. The built ones follow from the fixed outline by the same rules and are given in *Integration*.
 
 The macros stand in four pairs. In each pair the even bank (orientation N, pins down) sits above the odd bank

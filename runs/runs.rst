@@ -77,6 +77,36 @@ uncertainty, placement parasitics and ideal clocks, except in the routed row. Ar
      - 0 (router), DRC pass
      - 1,131,800
      - *Full pass*
+   * - flat synthesis with flops kept, tap balance whose target followed the latest tap
+     - working tree after ``61db9ef``
+     - detailed placement, clock tree
+     - -3.853
+     - -1775.1
+     - -0.312
+     - not routed
+     - not routed
+     - 957,550
+     - *Closure*
+   * - closure flow (register-keeping synthesis, fitted RC, tap balance, spares), first ECO round
+     - ``e1e553d``, ECO of ``56acc04``
+     - ECO round 1
+     - -0.030 (extracted, before the ECO)
+     - see record
+     - +0.055 (extracted, before the ECO)
+     - 0
+     - 0 (router)
+     - see record
+     - *Closure*
+   * - release 1.0, ``make signoff`` from a clean clone
+     - ``73b6ae4``
+     - GDS, views, whole sign-off
+     - +0.375 (sign-off, all corners)
+     - 0.0
+     - +0.097 (fast)
+     - 0
+     - 0 (router), DRC pass
+     - 1,132,832
+     - *Release 1.0*
 
 The first three rows were run in a working tree whose flow scripts were ahead of the named commit. The fourth row
 was run by the test command on a clean clone of ``89da436`` and repeated exactly on ``2de345d``. The last row

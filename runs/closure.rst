@@ -1,0 +1,131 @@
+Closure
+=======
+
+The first full pass (record *Full pass*, ``make signoff`` at ``450d95f``) ended SIGNOFF FAIL with misses in
+``rtl``, ``antenna``, ``slack`` (hold), ``clocks``, ``constrained`` and the own ``clock-check``. This record gives
+the cause found for each class, the fix, the trials that decided it, and the whole run that closed the work.
+
+Comparison with the RTL
+-----------------------
+
+The ``rtl`` check of the full pass reported 281 of 7,774 registers different (107) or undecided (170), and named
+151 registers of the RTL and 70 of the netlist that it could not pair. The check writes its reading of the RTL
+(``read_slang-optimised/read.ys`` in its folder: flat, ``synth -run coarse:fine``, then ``opt -full``); that
+reading was run again on the frozen RTL and its registers were set beside those of ``build/flow/synth.v``. Its
+``abc.cases`` file was empty in every run below, so no counterexample was read.
+
+- The netlist lacked registers that the RTL reading keeps, for example ``u_interf.scale_low`` bits 0 to 7 and 24
+  to 31 (the netlist held bits 8 to 23), bit 1 of each square in the walker (``x*x`` has bit 1 at zero) and
+  three bits of the pipelined CORDIC's stage registers. The gate-level passes of ``synth`` (``opt_dff`` after ``abc``) had turned them into
+  constants or dropped them once ABC found their inputs constant or unread. ``opt_dff`` ignores ``keep``; a
+  five-line case showed it.
+- The names of the registers that stayed reported different match: ``u_rotator0.partial_carry[0][58]`` takes
+  ``u_rotator0.product[2].reduced_carry[3]`` in both, ``partial_carry[0][1]`` takes ``product[0].reduced_carry[2]``
+  in both, and ``u_accum0.read_forward[0]`` takes ``u_walker.slot_forward[0][32]``, whose own input is
+  ``slot_forward[0][30]``, in both. The carry-save arrays are memories to Yosys, and both readings number their
+  bits alike.
+
+Three ways of keeping the RTL's registers were each judged by ``signoff run --only rtl`` on a database linked from
+the synthesized netlist (each in its own folder under the build cache):
+
+=============================================== ========= ======= ========= =========== =======================
+synthesis                                       cells     flops   area um2  differ      without a partner
+=============================================== ========= ======= ========= =========== =======================
+hierarchical, as frozen (full pass, final)      52,669    7,621   803,086   281 of 7774 151 RTL, 70 netlist
+flat before optimization, flops kept            51,454    7,555   804,643   835 of 7764 160 RTL, 3 netlist
+hierarchical, flops kept from the fine stage    52,879    7,659   828,259   182 of 7868 56 RTL
+hierarchical, flops kept from the start         52,945    7,886   839,875   178 of 7883 41 RTL
+=============================================== ========= ======= ========= =========== =======================
+
+Flat synthesis renamed registers after top-level nets (``cfg_coef[5]`` for ``u_regs.cfg_coef[5]``), which broke
+the check's pairing and the SDC's register names (a bridge crossing read -3.85 ns at placement), so it was
+dropped. Keeping flops from the start only adds clones, which the check pairs anyway, for 1.4% more area. The
+flow keeps flops from the fine stage on (``flow/synth.tcl``), at 536 more flops and 3.1% more cell area than the
+frozen synthesis. The remaining differences are listed under *Open*.
+
+Clock skew
+----------
+
+The arrivals of the full pass's final database were read by group at the slow corner (own script on the
+extracted SPEF, not committed). The taps' means spread over 0.35 ns, from 1.75 ns (south-west band) to 2.10 ns
+(south-west column, 1,301 sinks), while the spread inside a tap was 0.1 to 0.3 ns. The earliest sinks were a
+14-sink subtree at depth 4 under the north-west column tap (1.675 ns), the latest gated registers under the
+segment channel taps, behind a chain of leaf pads that overshot after routing (2.26 ns at depth 10). The tree
+below each tap is built by the tree builder for that tap alone, so a tap with five times the load of another
+gets a deeper tree, and nothing balanced the taps against each other.
+
+The fix is a tap balance ahead of the leaf balance in ``flow/cts.tcl``: each tap whose mean arrival is more than
+half a buffer's delay (0.05 ns) below the latest tap's takes a buffer ahead of its tap buffer, a round at a time,
+against the target of the first round. In the first trial the target followed the latest tap, and taps leapfrogged
+each other up to 2.43 ns in eight rounds; with the target fixed, four rounds brought all twelve taps within
+0.05 ns. The leaf balance then works to 0.08 ns instead of 0.12 ns.
+
+Hold
+----
+
+Global route had reported hold met, and the first ECO round then added 355 hold buffers on extracted parasitics.
+The hold slack of every endpoint at the fast corner was compared between the routed trial's global-route
+estimate and its extraction: SRAM inputs lost up to 0.40 ns (1% of them 0.32 ns), registers up to 0.26 ns. On
+``u_seg0_even.u_macro/A_MEN`` the estimate put 0.61 ns on a ``sg13g2_buf_2`` stage that drives a 1,300 um
+net, against 0.21 ns once extracted: the net read 0.30 pF against 0.22 pF, and its wire resistance about three
+times the extracted figure. ``scripts/fit_rc.py`` fitted each layer's resistance and capacitance to the kit's
+extraction over 2,477 signal nets longer than 200 um (``make rc-fit``); Metal2 came out at 1.42 ohm/um against
+the kit flow's 2.54, and the capacitance 16 to 27% lower on Metal2 to Metal4 and 75% higher on Metal5. ``flow/rc.tcl`` takes the
+fitted figures. The SRAM clock pins also take 0.1 ns more hold uncertainty in the repair at global route.
+
+Antennas
+--------
+
+The 11 nets of the full pass were all nets that the ECO routed again, over the ratio on Metal3 (worst 306.9
+against 200). Diodes from ``repair_antennas`` in the ECO had been placed against routed pins and left two pins
+without an access point (DRT-1231). The ECO now checks antennas on its own detailed routes, puts a diode at each
+gate over the ratio with every other cell locked, legalizes it, routes its net and the nets of the cells within
+3 um of it again, and checks again, up to two passes.
+
+Scan port and clock slew
+------------------------
+
+The longer delay cell on the scan ports (``sg13g2_dlygate4sd3_1``) and the next drive for clock buffers whose sinks
+pass 0.175 ns of slew were built for the first time in the run below.
+
+Runs
+----
+
+=================================================== ============================================================
+run                                                 what it decided
+=================================================== ============================================================
+``--only rtl``, flat synthesis (trial)              flat synthesis dropped: 835 registers differ, SDC names lost
+placement, flat synthesis (trial)                   a bridge crossing at -3.853 ns once its registers took
+                                                    top-level names
+clock tree, tap target following the latest tap     taps leapfrogged up to 2.43 ns in eight rounds; the target is
+                                                    now fixed at the first round
+``--only rtl``, flops kept from fine / from start   182 and 178 registers differ; flops kept from the fine stage
+global route, second hold repair in the same        EST-0104 (inconsistent parasitics state); dropped, hold was
+session                                             +0.05 ns there already
+ECO round 1 with the antenna pass (first)           stopped on the report's escaped net names; fixed in
+                                                    ``56acc04``
+ECO round 1 with the antenna pass (second, on the   10 gate pins over the ratio, 10 diodes, then none
+routed database of ``e1e553d``)
+release 1.0 (record *Release 1.0*)                  every class above closed; the rtl comparison stays open
+=================================================== ============================================================
+
+Before and after, at the slow corner unless named:
+
+================================ ========================== ==========================
+figure                           full pass (``450d95f``)    release 1.0 (``73b6ae4``)
+================================ ========================== ==========================
+hold at the ECO's start (fast)   -0.109 ns                  -0.006 ns
+hold buffers added by the ECO    355                        296 and 17
+hold slack, sign-off             -0.049 ns                  +0.097 ns
+antenna violations, sign-off     11 nets                    0
+clock slew at typical            157 ps on 4 pins           138 ps, no violation
+scan output hold (shift, fast)   cut by an exception        met
+insertion, greatest              2.357 ns                   2.337 ns
+skew with OCV                    0.735 ns                   0.579 ns
+setup slack, sign-off            +0.624 ns                  +0.375 ns
+rtl, registers different         281 of 7,774               182 of 7,869
+================================ ========================== ==========================
+
+The ECO still adds about 300 hold buffers, because it repairs to a 0.1 ns margin while hold at its start is
+already within 0.006 ns of met. Setup fell by about 0.3 ns: the fitted RC no longer overstates the wires, so the
+repairs before routing stop with less margin, and the netlist holds 536 more flops.
