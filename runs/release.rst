@@ -106,8 +106,8 @@ shift fast   hold   +0.097       ``u_ingest.skid_data[16]``             ``u_seg0
 The project's own checks were run by hand on the release build beside the sign-off, with the same make targets
 that ``make signoff`` runs after it: ``clock-check``, ``check-cells``, ``check-floorplan``, ``scan-sim``,
 ``four-state-sim`` (synthesized and final netlists) and ``abstract-check`` (174 figures within 0.05 ns) passed, and
-every ``-fails`` target failed its damaged input. ``make signoff``'s own pass of them had begun (``check-cells``,
-``check-floorplan`` passed) when this was written.
+every ``-fails`` target failed its damaged input. ``make signoff`` then ran them itself and ended with
+``14 passed, 1 failed: signoff``, the one failure being the sign-off verdict above.
 
 Open: ``rtl`` (record *Closure*). Not checked: density (the command does not check it), and the inside of the
 kit's SRAMs.
