@@ -65,6 +65,8 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $changed] new or resized cells, $rerouted nets routed again"
 global_route -end_incremental -congestion_report_file $out/[file rootname [file tail $::env(OUT_ODB)]]_congestion.rpt
+# stage name (6_eco1); names made from it take a letter first (eco_6_eco1_diode1), since no Verilog reader
+# accepts an instance name that starts with a digit
 set stage [file rootname [file tail $::env(OUT_ODB)]]
 detailed_route -output_drc $out/${stage}_drc.rpt -drc_report_iter_step 0 -verbose 1
 
@@ -105,7 +107,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     if {$gate eq "NULL"} { set gate [$block findInst [string map {\\ {}} $gate_name]] }
     if {$net eq "NULL" || $gate eq "NULL"} { error "eco: antenna report names $net_name $pin_name, not in the block" }
     incr diode_count
-    set diode [odb::dbInst_create $block $diode_master ${stage}_diode$diode_count]
+    set diode [odb::dbInst_create $block $diode_master eco_${stage}_diode$diode_count]
     [$diode findITerm A] connect $net
     set box [$gate getBBox]
     $diode setLocation [$box xMin] [$box yMin]

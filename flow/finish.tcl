@@ -4,9 +4,10 @@ read_db $::env(IN_ODB)
 check_placement -verbose
 global_connect
 
-# the ECO names its diodes after its stage (6_eco1_diode1), which no Verilog reader takes as an instance name
+# no Verilog reader takes an instance name that starts with a digit; the ECO names its cells with a letter
+# first, and the finish stage stops on any such name rather than renaming it
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^[0-9]} [$inst getName]]} { $inst rename "eco_[$inst getName]" }
+  if {[regexp {^[0-9]} [$inst getName]]} { error "instance [$inst getName] starts with a digit" }
 }
 
 write_db $out/6_final.odb

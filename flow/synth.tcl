@@ -18,6 +18,13 @@ foreach dir $::env(RTL_INCLUDES) { lappend includes -I $dir }
 read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $::env(TOP) {*}$includes {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $::env(TOP)
+
+# arrays become one register per element before any optimization, named as the RTL's elements
+# (slot_entry[3], partial_carry[1][5]); the coarse memory passes would otherwise widen a shift
+# register into a single word, or reverse its elements, and the comparison with the RTL loses them
+yosys proc -norom
+memory_collect
+memory_map
 set adder_map {}
 if {$synth_adder_map ne ""} { set adder_map [list -map $synth_adder_map] }
 
