@@ -176,8 +176,9 @@ requirements again, R20 to R26 by reading the results of the first whole sign-of
        unread (bit 1 of a square, the low bits of the upper Booth half), and the comparison lost their partners.
      - high
      - Synthesis keeps every register from its fine stage on, without gate-level ``opt_dff``. The registers left
-       reported different were traced: their next-state inputs are the same nets in both designs (the rotators'
-       carry-save registers, the accumulators' forwarding flags).
+       reported different were arrays that the memory passes had merged into one word and renumbered
+       (``slot_forward``, ``partial_carry``), so the check paired them with other elements. Synthesis now maps
+       every array to one register per element before any optimization, and every register pairs.
      - sign-off check ``rtl``; run record *Closure*
    * - R21
      - The clock taps' trees differ in depth with their loads (150 to 1,500 sinks), so the taps' mean arrivals

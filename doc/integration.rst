@@ -5,7 +5,9 @@ Integration
 instance is a flat layout with eight SRAM macros, signal pins on Metal3 and Metal4 at the outline, and its supply
 on TopMetal1 straps that the chip's TopMetal2 grid joins from above. This chapter gives what the top level needs
 to place, connect, time and check the block. Unless a figure names another run, it comes from ``make signoff``
-at ``73b6ae4`` (run record *Release 1.0*).
+at ``73b6ae4`` (run record *Release 1.0*). The views are built the same way from release 1.1 (``5af7b43``, run
+record *Release 1.1*), whose clock differs: insertion 1.964 to 2.493 ns at the slow corner with OCV, and 0.752 ns
+of skew with OCV, over the 0.6 ns target. The figures of this chapter have not been renewed from that run.
 
 Views
 -----

@@ -107,9 +107,9 @@ count includes them.
      -
      - the block's limits (``cells``)
    * - measured
-     - 52,889, with 5,196 tie cells counted apart
-     - 7,660
-     - synthesis at ``CORDIC_STAGES`` 6, ``make signoff`` at ``73b6ae4`` (run record *Release 1.0*)
+     - 53,027, with 5,199 tie cells counted apart
+     - 7,663
+     - synthesis at ``CORDIC_STAGES`` 6, ``make signoff`` at ``5af7b43`` (run record *Release 1.1*)
 
 Backprojection pipeline
 -----------------------

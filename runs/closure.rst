@@ -9,39 +9,59 @@ Comparison with the RTL
 -----------------------
 
 The ``rtl`` check of the full pass reported 281 of 7,774 registers different (107) or undecided (170), and named
-151 registers of the RTL and 70 of the netlist that it could not pair. The check writes its reading of the RTL
-(``read_slang-optimised/read.ys`` in its folder: flat, ``synth -run coarse:fine``, then ``opt -full``); that
-reading was run again on the frozen RTL and its registers were set beside those of ``build/flow/synth.v``. Its
-``abc.cases`` file was empty in every run below, so no counterexample was read.
+151 registers of the RTL and 70 of the netlist that it could not pair. Its ``abc.cases`` file stayed empty in every
+run below, so no counterexample was read.
+
+The check reads the RTL twice (folders ``read_slang-written`` and ``read_slang-optimised`` in its output). It
+pairs the netlist with the written reading first, which is ``proc -norom``, ``flatten``, ``memory_collect`` and
+``memory_map`` with no optimization, so that every unpacked array becomes one register per element, named
+``slot_entry[3]`` or ``partial_carry[1][5]``. The optimised reading (``synth -run coarse:fine``, then ``opt
+-full``) is taken only where it finds no difference at all. The first trace below compared the netlist with the
+optimised reading, whose names match the netlist's, and so found nothing.
 
 - The netlist lacked registers that the RTL reading keeps, for example ``u_interf.scale_low`` bits 0 to 7 and 24
-  to 31 (the netlist held bits 8 to 23), bit 1 of each square in the walker (``x*x`` has bit 1 at zero) and
-  three bits of the pipelined CORDIC's stage registers. The gate-level passes of ``synth`` (``opt_dff`` after ``abc``) had turned them into
-  constants or dropped them once ABC found their inputs constant or unread. ``opt_dff`` ignores ``keep``; a
-  five-line case showed it.
-- The names of the registers that stayed reported different match: ``u_rotator0.partial_carry[0][58]`` takes
-  ``u_rotator0.product[2].reduced_carry[3]`` in both, ``partial_carry[0][1]`` takes ``product[0].reduced_carry[2]``
-  in both, and ``u_accum0.read_forward[0]`` takes ``u_walker.slot_forward[0][32]``, whose own input is
-  ``slot_forward[0][30]``, in both. The carry-save arrays are memories to Yosys, and both readings number their
-  bits alike.
+  to 31, bit 1 of each square in the walker (``x*x`` has bit 1 at zero) and three bits of the pipelined CORDIC's
+  stage registers. The gate-level passes of ``synth`` (``opt_dff`` after ``abc``) had turned them into constants
+  or dropped them once ABC found their inputs constant or unread. ``opt_dff`` ignores ``keep``; a five-line case
+  showed it. Synthesis now keeps flops from its fine stage on.
+- The registers still reported different were arrays, and the registers fed from them. The coarse memory passes
+  of synthesis had turned the walker's ``slot_forward`` (17 elements of 2 bits) into one 34-bit word
+  (``slot_forward[0][0]`` to ``[0][33]``) and the rotators' three carry-save products into one word whose
+  constant bits were dropped and the rest renumbered (``partial_carry[0][1]`` took ``product[0].reduced_carry[2]``).
+  The written reading names them ``slot_forward[0]`` to ``[16]`` and ``partial_carry[0]`` to ``[2]``, so the
+  check paired registers of different elements or none, and everything that reads them differed in turn.
+- Reading the RTL with ``read_slang --no-implicit-memories`` kept the elements apart but packed each array with
+  element 0 at the top bit: ``slot_entry[12]`` took ``candidate_entry``. The walker's entry pipeline and all
+  that it indexes were then reported different.
 
-Three ways of keeping the RTL's registers were each judged by ``signoff run --only rtl`` on a database linked from
-the synthesized netlist (each in its own folder under the build cache):
+Synthesis now maps every array to one register per element straight after elaboration (``proc -norom``,
+``memory_collect``, ``memory_map`` in ``flow/synth.tcl``), as the written reading does, and keeps flops from its
+fine stage on. Each way was judged by ``signoff run --only rtl`` on a database linked from the synthesized netlist,
+each in its own folder under the build cache:
 
-=============================================== ========= ======= ========= =========== =======================
-synthesis                                       cells     flops   area um2  differ      without a partner
-=============================================== ========= ======= ========= =========== =======================
-hierarchical, as frozen (full pass, final)      52,669    7,621   803,086   281 of 7774 151 RTL, 70 netlist
-flat before optimization, flops kept            51,454    7,555   804,643   835 of 7764 160 RTL, 3 netlist
-hierarchical, flops kept from the fine stage    52,879    7,659   828,259   182 of 7868 56 RTL
-hierarchical, flops kept from the start         52,945    7,886   839,875   178 of 7883 41 RTL
-=============================================== ========= ======= ========= =========== =======================
+=============================================== ========= ======= ============ =========================
+synthesis                                       cells     flops   differ       without a partner
+=============================================== ========= ======= ============ =========================
+hierarchical, as frozen (full pass, final)      52,669    7,621   281 of 7,774 151 RTL, 70 netlist
+flat before optimization, flops kept            51,454    7,555   835 of 7,764 160 RTL, 3 netlist
+flops kept from the fine stage (release 1.0)    52,889    7,660   182 of 7,869 56 RTL
+flops kept from the start                       52,945    7,886   178 of 7,883 41 RTL
+no implicit memories, flops kept from fine      52,771    7,663   105 of 7,943 2 netlist, 8 SRAM enables
+arrays mapped first, flops kept from fine       53,027    7,663   0 of 7,943   none
+=============================================== ========= ======= ============ =========================
 
-Flat synthesis renamed registers after top-level nets (``cfg_coef[5]`` for ``u_regs.cfg_coef[5]``), which broke
-the check's pairing and the SDC's register names (a bridge crossing read -3.85 ns at placement), so it was
-dropped. Keeping flops from the start only adds clones, which the check pairs anyway, for 1.4% more area. The
-flow keeps flops from the fine stage on (``flow/synth.tcl``), at 536 more flops and 3.1% more cell area than the
-frozen synthesis. The remaining differences are listed under *Open*.
+The last trial's comparison reads::
+
+    registers pass 7665 of 7943 registers' next states proved equal to the RTL
+    random pass 0 differences from the RTL in 64 random runs of 20000 cycles
+    note: not a full proof: 278 of 25761 compare points rest on 20000 random cycles (u_interf.product_aa[10], ...)
+
+The 278 points left to the random runs are the interferometer's products and scale, both CORDICs' stages, the
+interpolators' outputs, the rotators' contributions (sums of the carry-save products), the walker's squares and
+four bits of the bridge's held address, which the check's proof did not decide. Flat synthesis
+renamed registers after top-level nets (``cfg_coef[5]`` for ``u_regs.cfg_coef[5]``), which broke the check's
+pairing and the SDC's register names (a bridge crossing read -3.85 ns at placement), so it was dropped. Mapping
+the arrays first costs 138 logic cells over release 1.0.
 
 Clock skew
 ----------
@@ -107,6 +127,10 @@ ECO round 1 with the antenna pass (first)           stopped on the report's esca
 ECO round 1 with the antenna pass (second, on the   10 gate pins over the ratio, 10 diodes, then none
 routed database of ``e1e553d``)
 release 1.0 (record *Release 1.0*)                  every class above closed; the rtl comparison stays open
+``--only rtl``, no implicit memories (trial)         105 registers differ: the frontend reverses each array
+``--only rtl``, arrays mapped first (trial)          no register differs; taken into ``flow/synth.tcl``
+release 1.1 (record *Release 1.1*)                  rtl passes; a scan output's hold (-0.005 ns) and the clock
+                                                    skew (0.752 ns with OCV) miss on the new netlist
 =================================================== ============================================================
 
 Before and after, at the slow corner unless named:

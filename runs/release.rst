@@ -72,7 +72,8 @@ Sign-off
 Those rows were removed at ``e984c59``. ``signoff run signoff/bpp.toml --release`` was started on the same build
 with the rows removed; at the time of writing its lock, design, size, slack (39 of 39), lvs, drc, power, ir and
 macros checks had passed and the rest had not finished, so it has no recorded verdict. It cannot pass while
-``rtl`` is open. Figures from ``runs/signoff.csv``:
+``rtl`` is open. It was ended with the session after 24 checks had passed, before ``rtl``, ``gatesim`` and
+``mutants`` had finished, and gave no verdict. Figures from ``runs/signoff.csv`` as recorded at ``73b6ae4``:
 
 =========================== ===========================================
 figure                      value

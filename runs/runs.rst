@@ -107,6 +107,16 @@ uncertainty, placement parasitics and ideal clocks, except in the routed row. Ar
      - 0 (router), DRC pass
      - 1,132,832
      - *Release 1.0*
+   * - release 1.1, ``make signoff`` from a clean clone
+     - ``5af7b43``
+     - GDS, views, whole sign-off
+     - +0.371 (sign-off, all corners)
+     - 0.0
+     - -0.005 (fast, shift, ``scan_out[2]``)
+     - 0
+     - 0 (router), DRC pass
+     - 1,136,288
+     - *Release 1.1*
 
 The first three rows were run in a working tree whose flow scripts were ahead of the named commit. The fourth row
 was run by the test command on a clean clone of ``89da436`` and repeated exactly on ``2de345d``. The last row
