@@ -91,6 +91,18 @@ Misses
 ------
 
 The hold miss is on the scan path from the last flop of chain 2 to ``scan_out[2]`` in shift mode at the fast
-corner, a port that release 1.0 met with the same delay cell. The late end of the clock tree (2.493 ns) and the
-late clock pin of ``u_tile0_odd`` come from a tree built by the same script as in release 1.0 on a placement of the
-new netlist. Neither cause was traced in this run, and both stay open as rows in ``signoff/pending``.
+corner. That flop, ``u_ahb_bridge.register_address[8]``, is clocked by ``hclk``, whose tree reaches it at
+0.276 ns, while the port's hold check is taken against the core clock's tree, 0.865 ns at the capturing
+register in the report::
+
+    0.2761 ^ u_ahb_bridge.register_address[8]$_DFFE_PP_/CLK (sg13g2_sdfrbpq_1)
+    0.9107 v scan_out[2] (out)          data arrival time
+    0.8653 ^ u_walker.slot_row[15][4]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+    0.9153   data required time
+   -0.0046   slack (VIOLATED)
+
+The chains are stitched by location, and chain 2 ends on a register of the bus clock. The
+fix belongs in the stitching (end every chain on a core-clock register) or in the port's delay, and is left for
+the next run. The late end of the clock tree (2.493 ns) and the late clock pin of ``u_tile0_odd`` come from a tree
+built by the same script as in release 1.0 on a placement of the new netlist; their cause was not traced in this
+run. Both misses stay open as rows in ``signoff/pending``.
