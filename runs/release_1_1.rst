@@ -104,5 +104,18 @@ register in the report::
 The chains are stitched by location, and chain 2 ends on a register of the bus clock. The
 fix belongs in the stitching (end every chain on a core-clock register) or in the port's delay, and is left for
 the next run. The late end of the clock tree (2.493 ns) and the late clock pin of ``u_tile0_odd`` come from a tree
-built by the same script as in release 1.0 on a placement of the new netlist; their cause was not traced in this
-run. Both misses stay open as rows in ``signoff/pending``.
+built by the same script as in release 1.0 on a placement of the new netlist. ``flow/report_cts.tcl`` was run
+afterwards on the run's tree and global-route databases at the slow corner with OCV:
+
+=================== ================= ================= =================
+figure              tree (placement)  global route      final (extracted)
+=================== ================= ================= =================
+insertion           2.276 to 2.766 ns 2.040 to 2.608 ns 1.964 to 2.493 ns
+skew with OCV       0.758 ns          0.796 ns          0.752 ns
+``u_tile0_odd`` pin +0.060 ns         +0.258 ns         +0.196 ns
+pin slew            0.062 ns          0.194 ns          0.148 ns
+=================== ================= ================= =================
+
+The spread is there as soon as the tree is built, so the tap and leaf balance of ``flow/cts.tcl`` stopped short
+on this placement; which sinks make the late end was not read. The tile pin's lateness appears with the global
+route's repairs, with its slew tripled. Both misses stay open as rows in ``signoff/pending``.
