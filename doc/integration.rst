@@ -356,12 +356,12 @@ path to cover its own hold.
      - input delay (ns)
      - output delay (ns)
      - left inside (ns)
-   * - stream ports, ``scan_in``, ``scan_out``
+   * - stream ports, ``scan_in`` and ``scan_out`` of chains 0, 1 and 3 to 7
      - ``core_clk``, 50 ns
      - 0 to 20
      - 0 to 20
      - about 28.5
-   * - AHB-Lite ports
+   * - AHB-Lite ports, ``scan_in[2]``, ``scan_out[2]``
      - ``fabric_clk``, 50 ns
      - 0 to 20
      - 0 to 20
@@ -458,9 +458,11 @@ scan outputs, which are held low while it is 0. ``scan_en`` is 1 during shift an
 has a pin register. The tester drives ``clk`` and ``hclk`` at 50 ns (20 MHz) in shift.
 
 Every flop is a scan flop (``sg13g2_sdfrbpq_*``), 7,660 in eight chains from ``scan_in[i]`` to ``scan_out[i]``.
-No chain mixes the two clocks, and no chain ends on the first stage of a synchronizer. The chains are stitched
-after global placement, by location, so their order changes with every placement and the tester's patterns must
-come from the netlist of the same run (``scan_chains.txt`` lists each chain's first and last flop).
+No chain mixes the two clocks, and no chain ends on the first stage of a synchronizer. The ``hclk`` registers
+always form chain 2, so ``scan_in[2]`` and ``scan_out[2]`` are timed on ``fabric_clk`` in ``shift``, and the other
+chains take the remaining ports from west to east. The chains are stitched after global placement, by location, so
+their order changes with every placement and the tester's patterns must come from the netlist of the same run
+(``scan_chains.txt`` lists each chain's first and last flop).
 
 .. list-table::
    :header-rows: 1

@@ -33,8 +33,11 @@ set_load 0.020 [get_ports *]
 
 # tester ports on core_clk
 set core_outside [at_mean_arrival core_clk]
-set core_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser m_axis_tready scan_in[*]}]
-set core_outputs [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tuser scan_out[*]}]
+# chain 2 holds the fabric_clk registers and is stitched to its own port pair, timed with the AHB-Lite ports
+set core_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser m_axis_tready scan_in[0] scan_in[1]
+  scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_outputs [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tuser scan_out[0] scan_out[1]
+  scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core_outside -max 20.0 $core_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_inputs
 set_output_delay {*}$core_outside -max 20.0 $core_outputs
@@ -42,8 +45,9 @@ set_output_delay {*}$core_outside -min 0.0 $core_outputs
 
 # tester ports on fabric_clk
 set fabric_outside [at_mean_arrival fabric_clk]
-set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
-set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready
+  scan_in[2]}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] scan_out[2]}]
 set_input_delay {*}$fabric_outside -max 20.0 $ahb_inputs
 set_input_delay {*}$fabric_outside -min 0.0 $ahb_inputs
 set_output_delay {*}$fabric_outside -max 20.0 $ahb_outputs

@@ -334,33 +334,46 @@ for {set round 0} {$round < 8} {incr round} {
 }
 
 # balance: leaf nets of free registers and SRAM clock pins arrive about a gate's delay ahead of the gated registers,
-# so each leaf net that is early by more than the tolerance gets one more buffer ahead of its sinks, a round at a
-# time; behind a gate the buffer follows the gate; at 0.12 ns five rounds left 0.5 ns of spread after routing
+# so the early sinks of a leaf net get one more buffer, a round at a time; behind a gate the buffer follows the gate
+# only the net's own sinks move behind the buffer, because a tree buffer or gate copy on the same net would carry
+# the delay down to registers that were already late (2.47 ns against a 2.12 ns mean at release 1.1)
 set balance_tolerance 0.08
 set macro_tolerance 0.06
 set pad_count 0
 set pads {}
 set kept_out {}
-for {set round 0} {$round < 6} {incr round} {
+
+# an SRAM clock pin sits on the macro's edge, far from its centre
+proc sink_location {iterm} {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    set box [$iterm getBBox]
+    return [list [dbu_to_micron [expr {([$box xMin] + [$box xMax]) / 2}]] [dbu_to_micron [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+  return [center [$iterm getInst]]
+}
+
+for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
   sta::worst_slack -max
   set leaf_nets [dict create]
+  set leaf_pins [dict create]
   set all_arrivals {}
-  foreach pin [concat [all_registers -clock_pins -edge_triggered] [get_pins -of_objects [get_cells [lmap inst [find_macros] { $inst getName }]] -filter "name =~ *_CLK && name !~ *BIST*"]] {
-    if {[get_name [get_property $pin clocks]] ne "core_clk"} { continue }
+  foreach pin [core_sinks] {
     set arrival [late_arrival $pin]
     if {$arrival eq ""} { continue }
     lappend all_arrivals $arrival
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    dict lappend leaf_nets [$net getName] $arrival
+    set iterm [sta::sta_to_db_pin $pin]
+    set name [[$iterm getNet] getName]
+    dict lappend leaf_nets $name $arrival
+    dict lappend leaf_pins $name [list $iterm $pin]
   }
   set target [mean $all_arrivals]
 
-  # a buffer that overshoots is taken out again, and its net left as it was
+  # a buffer that overshoots is taken out again, and its sinks left as they were
   set removed 0
   foreach name $pads {
-    set late [dict get $leaf_nets $name]
-    if {[mean $late] > $target + $balance_tolerance} {
+    if {![dict exists $leaf_nets $name]} { continue }
+    if {[mean [dict get $leaf_nets $name]] > $target + $balance_tolerance} {
       set pad ""
       foreach iterm [[$block findNet $name] getITerms] { if {[$iterm isOutputSignal]} { set pad [$iterm getInst] } }
       lappend kept_out $name [[[$pad findITerm A] getNet] getName]
@@ -368,24 +381,27 @@ for {set round 0} {$round < 6} {incr round} {
       incr removed
     }
   }
+  if {$removed} {
+    puts "balance round $round: target [format %.3f $target] ns, $removed pads removed"
+    set pads {}
+    continue
+  }
   set pads {}
 
   set padded 0
   dict for {name arrivals} $leaf_nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || $name in $kept_out} { continue }
-    set driver ""
-    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
-    if {$driver eq ""} { continue }
-    set xs {}
-    set ys {}
+    if {$name in $kept_out} { continue }
     set pad_master sg13g2_buf_4
     set tolerance $balance_tolerance
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} { continue }
-      lassign [center [$iterm getInst]] x y
+    set xs {}
+    set ys {}
+    set loads {}
+    foreach entry [dict get $leaf_pins $name] {
+      lassign $entry iterm pin
+      lassign [sink_location $iterm] x y
       lappend xs $x
       lappend ys $y
+      lappend loads $pin
       if {[[[$iterm getInst] getMaster] isBlock]} {
         set pad_master sg13g2_buf_8
         set tolerance $macro_tolerance
@@ -393,13 +409,15 @@ for {set round 0} {$round < 6} {incr round} {
     }
     if {[mean $arrivals] > $target - $tolerance} { continue }
     incr pad_count
-    insert_buffer -net [get_nets $name] -buffer_cell $pad_master -buffer_name clock_pad$pad_count \
+    insert_buffer -load_pins $loads -buffer_cell $pad_master -buffer_name clock_pad$pad_count \
       -net_name ${name}_pad$pad_count -location [list [mean $xs] [mean $ys]]
-    lappend pads $name
+    set new_net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
+    $new_net setSigType CLOCK
+    lappend pads [$new_net getName]
     incr padded
   }
-  puts "balance round $round: target [format %.3f $target] ns, [llength $all_arrivals] sinks, $padded nets padded, $removed pads removed"
-  if {!$padded && !$removed} { break }
+  puts "balance round $round: target [format %.3f $target] ns, [llength $all_arrivals] sinks, $padded nets padded"
+  if {!$padded} { break }
 }
 detailed_placement
 

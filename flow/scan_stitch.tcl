@@ -106,6 +106,13 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
 set inputs [lsort -integer -index 1 $inputs]
 set chains [lsort -real -index 0 $chains]
 
+# the bus-clock chain keeps its own port pair, which the shift constraints time on fabric_clk
+set fabric_chains [lsearch -all -inline -index 1 $chains $scan_fabric_clock]
+if {[llength $fabric_chains] != 1} { error "scan_stitch: [llength $fabric_chains] chains of $scan_fabric_clock, one expected" }
+set chains [concat [lsearch -all -inline -not -index 1 $chains $scan_fabric_clock] $fabric_chains]
+set fabric_input [lsearch -inline -index 0 $inputs $scan_fabric_chain]
+set inputs [concat [lsearch -all -inline -not -index 0 $inputs $scan_fabric_chain] [list $fabric_input]]
+
 # stitch
 set handle [open $out/scan_chains.txt w]
 puts $handle [format "%-6s %-8s %7s  %-40s %s" chain clock length first last]

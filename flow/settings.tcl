@@ -46,6 +46,9 @@ set track_pitch_y 0.42
 set scan_chain_count 8
 set scan_flop_master {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
 set synchronizer_first_stage {*.meta*}
+# the shift constraints time scan_in[2] and scan_out[2] on fabric_clk
+set scan_fabric_clock hclk
+set scan_fabric_chain 2
 
 # power grid
 set rail_width 0.44
