@@ -204,6 +204,21 @@ $(BUILD)/final_clock_slow.txt: $(STAMPS)/final_reports.hash
 finish: $(BUILD)/6_final.gds $(BUILD)/final_clock_slow.txt
 	@cat $(BUILD)/final_clock_slow.txt $(BUILD)/final_clock_fast.txt
 
+# clock figures of the final database for the integration notes, at each corner with and without the SDC's derates
+CLOCK_FIGURES := $(BUILD)/clock_figures
+.PHONY: clock-figures
+clock-figures: $(BUILD)/6_final.gds
+	@mkdir -p $(CLOCK_FIGURES)
+	grep -v '^set_timing_derate' $(FLOW)/bpp_func.sdc > $(CLOCK_FIGURES)/bpp_func_no_ocv.sdc
+	@for corner in slow typ fast; do \
+	  $(FLOW_ENV) OUT_DIR=$(CLOCK_FIGURES) IN_ODB=$(BUILD)/6_final.odb EXTRACT_RULES=$(EXTRACT_RULES) REPORT_STAGE=ocv \
+	    REPORT_CORNER=$$corner $(OPENROAD) -no_init -exit $(FLOW)/report_cts.tcl > $(CLOCK_FIGURES)/ocv_$$corner.log 2>&1 || exit 1; \
+	  $(FLOW_ENV) OUT_DIR=$(CLOCK_FIGURES) SDC_FUNC=$(CLOCK_FIGURES)/bpp_func_no_ocv.sdc IN_ODB=$(BUILD)/6_final.odb \
+	    EXTRACT_RULES=$(EXTRACT_RULES) REPORT_STAGE=no_ocv REPORT_CORNER=$$corner $(OPENROAD) -no_init -exit \
+	    $(FLOW)/report_cts.tcl > $(CLOCK_FIGURES)/no_ocv_$$corner.log 2>&1 || exit 1; \
+	done
+	@head -4 $(CLOCK_FIGURES)/*_clock_*.txt
+
 # cells outside the subset in each netlist; the kept test case must fail
 CHECK_CELLS := $(PYTHON) scripts/check_cells.py --subset $(KIT)/subset.txt $(addprefix --macro ,$(MACROS))
 # fill cells and antenna diodes are read from the DEF, which holds every instance of the database

@@ -80,6 +80,23 @@ against the target of the first round. In the first trial the target followed th
 each other up to 2.43 ns in eight rounds; with the target fixed, four rounds brought all twelve taps within
 0.05 ns. The leaf balance then works to 0.08 ns instead of 0.12 ns.
 
+Release 1.1 met neither bar on its new netlist (0.752 ns with OCV, record *Release 1.1*), though the taps were
+within 0.05 ns of each other. Its tree-stage database was read again by sink at the slow corner on the placement
+estimate (own script, not committed): the bulk of the sinks lay between 2.01 and 2.22 ns, and the late end was a
+few branches, the rotator's contribution registers under the tile channel taps at 2.47 ns and the interpolators'
+gated registers under the segment channel taps at 2.43 ns. Their clock paths held four leaf pads in a row ahead of
+a gate copy. The leaf balance had padded the whole net each time its own sinks (an SRAM clock pin, a few free
+registers) read early, and so carried the delay to the gate copy and its registers on the same net, which were
+padded as well behind the gate. The tile macro's late pin had a second cause: its pad was placed at the macro's
+centre and legalized below the mirrored odd bank, whose pins face the channel above it, so global routing took the
+net around the macro (slew 0.194 ns).
+
+The leaf balance now moves only a net's own sinks behind the new buffer (``insert_buffer -load_pins``), places the
+buffer at the mean of the sinks' pins, with an SRAM's clock pin taken where it lies on the macro's edge, and takes
+out an overshooting buffer in a round of its own. On the release 1.1 netlist, placed again (trial), the tree
+stage read 2.008 to 2.243 ns on the same estimate, and global route 2.046 to 2.304 ns, 0.487 ns with OCV, with
+``u_tile0_odd``'s pin 0.002 ns after its registers at 0.040 ns slew (report ``groute_clock_slow.txt``).
+
 Hold
 ----
 
@@ -108,6 +125,13 @@ Scan port and clock slew
 The longer delay cell on the scan ports (``sg13g2_dlygate4sd3_1``) and the next drive for clock buffers whose sinks
 pass 0.175 ns of slew were built for the first time in the run below.
 
+The bus-clock chain (chain 2, 86 flops, the last one ``u_ahb_bridge.register_address[8]``) was timed at its
+scan output against the core clock's mean arrival (0.865 ns at the fast corner), while its last flop is clocked
+by ``hclk`` at 0.276 ns, so its hold met only through the port's delay cell and missed by 0.005 ns in release 1.1.
+The shift constraints now time ``scan_in[2]`` and ``scan_out[2]`` on ``fabric_clk``, and the stitching always
+gives the ``hclk`` registers that port pair. Timed in OpenROAD on the routed database and fast SPEF of release 1.1,
+the output's hold went from -0.013 to +0.594 ns and ``scan_in[2]`` from +1.045 to +0.438 ns.
+
 Runs
 ----
 
@@ -131,6 +155,10 @@ release 1.0 (record *Release 1.0*)                  every class above closed; th
 ``--only rtl``, arrays mapped first (trial)          no register differs; taken into ``flow/synth.tcl``
 release 1.1 (record *Release 1.1*)                  rtl passes; a scan output's hold (-0.005 ns) and the clock
                                                     skew (0.752 ns with OCV) miss on the new netlist
+tree and global route, leaf pads on the sinks only   skew with OCV 0.487 ns at global route (0.796 before), the
+(trial on the release 1.1 netlist)                  tile pin +0.002 ns
+OpenROAD, shift SDC with chain 2 on ``fabric_clk``  ``scan_out[2]`` hold +0.594 ns at the fast corner
+(release 1.1 routed database)
 =================================================== ============================================================
 
 Before and after, at the slow corner unless named:
