@@ -185,7 +185,9 @@ requirements again, R20 to R26 by reading the results of the first whole sign-of
        spread over 0.37 ns and the skew with the OCV spread reached 0.735 ns against 0.6.
      - high
      - Early taps take delay buffers ahead of the tap buffer until every tap's mean is within half a buffer's
-       delay of the latest, and the leaf balance works to 0.08 ns.
+       delay of the latest, and the leaf balance works to 0.08 ns. The leaf balance moves only a net's own sinks
+       behind a new buffer, so that a gate copy or tree buffer on the same net keeps its delay, and places the
+       buffer of an SRAM clock pin beside the pin.
      - ``make clock-check``; run record *Closure*
    * - R22
      - The ECO's hold buffers were rerouted with long Metal3 runs, and 11 gate pins broke the antenna ratio.
@@ -202,10 +204,13 @@ requirements again, R20 to R26 by reading the results of the first whole sign-of
        on the final global routes.
      - sign-off check ``slack``
    * - R24
-     - The scan output of chain 2 missed shift hold by 0.007 ns at the fast corner behind the shortest delay cell.
+     - The scan output of chain 2 missed shift hold by 0.007 ns at the fast corner behind the shortest delay cell,
+       and by 0.005 ns behind the longer one, because the chain holds the ``hclk`` registers and its ports were
+       timed against the core clock's tree.
      - low
-     - Scan ports take the longer delay cell.
-     - sign-off check ``constrained``
+     - Scan ports take the longer delay cell. The ``hclk`` registers always form chain 2, and the shift
+       constraints time ``scan_in[2]`` and ``scan_out[2]`` on ``fabric_clk``.
+     - sign-off checks ``constrained`` and ``slack``
    * - R25
      - The specification gave 12 CORDIC stages and about 32,000 cells; the block is built at 6 and synthesis
        gives about 52,900.

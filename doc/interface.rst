@@ -87,7 +87,7 @@ Ports
    * - ``scan_in[7:0]``
      - in
      - tester
-     - scan chain inputs
+     - scan chain inputs; chain 2 shifts on ``hclk``, the others on ``clk``
    * - ``scan_out[7:0]``
      - out
      - tester

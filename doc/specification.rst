@@ -389,7 +389,8 @@ Test
 
 The design is fully scanned on ``sg13g2_sdfrbpq_*`` flops in eight chains, from ``scan_in[7:0]`` to
 ``scan_out[7:0]``. No chain mixes the two clock domains, and no chain ends on the first stage of a synchronizer.
-Every clock gate takes ``scan_en`` on its test enable. ``scan_en`` and ``test_mode`` have no pin register and
+The ``hclk`` registers form chain 2, whose ports are timed on ``fabric_clk`` in ``shift``, and the other seven
+chains hold the ``clk`` registers. Every clock gate takes ``scan_en`` on its test enable. ``scan_en`` and ``test_mode`` have no pin register and
 fan out through buffer trees to the scan enables, the clock-gate test enables and the reset bypass, and these
 trees are timed in ``shift``. The scan outputs are forced low while ``test_mode`` is 0, so they are static in
 ``func``.
