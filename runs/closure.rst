@@ -159,25 +159,27 @@ tree and global route, leaf pads on the sinks only   skew with OCV 0.487 ns at g
 (trial on the release 1.1 netlist)                  tile pin +0.002 ns
 OpenROAD, shift SDC with chain 2 on ``fabric_clk``  ``scan_out[2]`` hold +0.594 ns at the fast corner
 (release 1.1 routed database)
+release 1.2 (record *Release 1.2*)                  SIGNOFF PASS, ``--release`` too; every own check passes,
+                                                    skew with OCV 0.467 ns
 =================================================== ============================================================
 
 Before and after, at the slow corner unless named:
 
-================================ ========================== ==========================
-figure                           full pass (``450d95f``)    release 1.0 (``73b6ae4``)
-================================ ========================== ==========================
-hold at the ECO's start (fast)   -0.109 ns                  -0.006 ns
-hold buffers added by the ECO    355                        296 and 17
-hold slack, sign-off             -0.049 ns                  +0.097 ns
-antenna violations, sign-off     11 nets                    0
-clock slew at typical            157 ps on 4 pins           138 ps, no violation
-scan output hold (shift, fast)   cut by an exception        met
-insertion, greatest              2.357 ns                   2.337 ns
-skew with OCV                    0.735 ns                   0.579 ns
-setup slack, sign-off            +0.624 ns                  +0.375 ns
-rtl, registers different         281 of 7,774               182 of 7,869
-================================ ========================== ==========================
+================================ ========================== ========================== ==========================
+figure                           full pass (``450d95f``)    release 1.0 (``73b6ae4``)   release 1.2 (``09c09e8``)
+================================ ========================== ========================== ==========================
+hold at the ECO's start (fast)   -0.109 ns                  -0.006 ns                   +0.060 ns
+hold buffers added by the ECO    355                        296 and 17                  197 and 7
+hold slack, sign-off             -0.049 ns                  +0.097 ns                   +0.101 ns
+antenna violations, sign-off     11 nets                    0                           0
+clock slew at typical            157 ps on 4 pins           138 ps, no violation        147 ps, no violation
+scan output hold (shift, fast)   cut by an exception        met                         met
+insertion, greatest              2.357 ns                   2.337 ns                    2.218 ns
+skew with OCV                    0.735 ns                   0.579 ns                    0.467 ns
+setup slack, sign-off            +0.624 ns                  +0.375 ns                   +0.336 ns
+rtl, registers different         281 of 7,774               182 of 7,869                0 of 7,943
+================================ ========================== ========================== ==========================
 
-The ECO still adds about 300 hold buffers, because it repairs to a 0.1 ns margin while hold at its start is
-already within 0.006 ns of met. Setup fell by about 0.3 ns: the fitted RC no longer overstates the wires, so the
+At release 1.0 the ECO still added about 300 hold buffers, because it repairs to a 0.1 ns margin while hold at its
+start was already within 0.006 ns of met; at release 1.2 it added 204. Setup fell by about 0.3 ns: the fitted RC no longer overstates the wires, so the
 repairs before routing stop with less margin, and the netlist holds 536 more flops.

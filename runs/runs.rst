@@ -117,6 +117,26 @@ uncertainty, placement parasitics and ideal clocks, except in the routed row. Ar
      - 0 (router), DRC pass
      - 1,136,288
      - *Release 1.1*
+   * - clock leaf balance on own sinks, trial on the release 1.1 netlist
+     - ``09c09e8`` (working tree)
+     - global route
+     - -0.035 (global route)
+     - -0.06
+     - +0.068 (fast)
+     - 0
+     - not routed
+     - see record
+     - *Closure*
+   * - release 1.2, ``make signoff`` from a clean clone
+     - ``09c09e8``
+     - GDS, views, whole sign-off
+     - +0.336 (sign-off, all corners)
+     - 0.0
+     - +0.101 (fast)
+     - 0
+     - 0 (router), DRC pass
+     - 1,132,699
+     - *Release 1.2*
 
 The first three rows were run in a working tree whose flow scripts were ahead of the named commit. The fourth row
 was run by the test command on a clean clone of ``89da436`` and repeated exactly on ``2de345d``. The last row
