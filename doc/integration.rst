@@ -5,9 +5,7 @@ Integration
 instance is a flat layout with eight SRAM macros, signal pins on Metal3 and Metal4 at the outline, and its supply
 on TopMetal1 straps that the chip's TopMetal2 grid joins from above. This chapter gives what the top level needs
 to place, connect, time and check the block. Unless a figure names another run, it comes from ``make signoff``
-at ``73b6ae4`` (run record *Release 1.0*). The views are built the same way from release 1.1 (``5af7b43``, run
-record *Release 1.1*), whose clock differs: insertion 1.964 to 2.493 ns at the slow corner with OCV, and 0.752 ns
-of skew with OCV, over the 0.6 ns target. The figures of this chapter have not been renewed from that run.
+at ``09c09e8`` (run record *Release 1.2*), the released database, which sign-off passes.
 
 Views
 -----
@@ -69,8 +67,8 @@ inputs and two scan outputs in ``shift``, against a tolerance of 0.05 ns, the ho
 ``make abstract-check-fails`` must fail on a copy of ``bpp_func_slow.lib`` with the clock-to-output arc of
 ``m_axis_tvalid`` scaled by 1.1 and on a copy without the hold arc of ``ahb_hsel``. On the views of this run both
 damaged copies failed, and every Liberty model agreed with the routed block, 174 figures in all. The models' input
-setup times lie below the block's, by up to 0.042 ns at the slow corner, and their input hold times above it by as
-much, while the clock-to-output delays agree within 0.002 ns. A top level that times the block from its models
+setup times lie below the block's, by up to 0.043 ns, and their input hold times above it by as much, while the
+clock-to-output delays agree within 0.002 ns. A top level that times the block from its models
 should therefore keep 0.05 ns of setup margin on the block's inputs.
 
 Some figures rest on typical-only or abstract SRAM models and are estimates.
@@ -81,10 +79,10 @@ Some figures rest on typical-only or abstract SRAM models and are estimates.
 
    * - figure
      - model it rests on
-   * - power, 104.5 mW (estimate, ``make signoff`` at ``450d95f``)
+   * - power, 103.1 mW (estimate)
      - the typical corner alone, activity of the bench run ``test=workload`` simulated without cell delays (no
        glitch power), and the SRAM power of the kit's typical SRAM Liberty (37.7 mW of the total)
-   * - static IR drop, 0.13% and 0.16% (estimate, ``make signoff`` at ``450d95f``)
+   * - static IR drop, 0.12% and 0.13% (estimate)
      - the power above, with each SRAM's current at its Metal4 supply pins, since the abstract SRAM view has no
        internal grid
    * - clock slew limit of 150 ps
@@ -105,7 +103,7 @@ is 4,230 Metal3 tracks of 0.42 um, with track offset 0 on every signal layer, so
 chip's Metal4 and Metal3 track grid has every pin on a track in each orientation allowed below.
 
 Pins are placed by interface. Positions are pin centres, read from ``6_final.def`` of ``make signoff`` at
-``73b6ae4``, whose pin section is the same as that of ``make signoff`` at ``450d95f``. Each pin is a 0.20 x 0.72 um
+``73b6ae4``, whose pin section is the same as that of ``make signoff`` at ``450d95f`` and at ``09c09e8``. Each pin is a 0.20 x 0.72 um
 rectangle on Metal4 at the north and south edges, and 0.72 x 0.20 um on Metal3 at the west and east edges, touching
 the outline. The position of every pin is in ``bpp.lef``.
 
@@ -199,23 +197,20 @@ The stream neighbours run on ``core_clk`` and exchange data with the block synch
 registers must be clocked at the block's insertion delay. The port budgets count from the mean clock arrival over
 the clock's registers (the mean column), so the clock at the neighbours' interface registers must arrive later than
 the clock at the block's ``clk`` pin by that mean, at every corner. The port registers lay within 0.140 ns of that
-mean at the slow corner (limit 0.5 ns) in ``make signoff`` at ``450d95f``. The insertion delay to every flop and
+mean at the slow corner (limit 0.5 ns), 0.119 ns at most. The insertion delay to every flop and
 SRAM clock pin is capped at 2.7 ns at the slow corner with OCV (``make clock-check``), and the neighbours' designs
 assume that cap. The skew with the OCV spread is limited to 0.6 ns. Both limits are met in this run, as the table
 shows.
 
 The table is the one place for these figures, which change with every routed build. Delays are in ns from the clock
 port to the clock pins of the flops and SRAM macros, on parasitics extracted from the routed database of
-``make signoff`` at ``73b6ae4``, with a ``sg13g2_buf_4`` driving the port. Least is the earliest arrival of the
+``make signoff`` at ``09c09e8``, with a ``sg13g2_buf_4`` driving the port. Least is the earliest arrival of the
 early analysis and greatest the latest of the late analysis. With OCV means the SDC's 5% derate. Skew is the
 greatest less the least with OCV. The slow and fast rows with OCV are the ``final_clock_*.txt`` reports of that run
-(``flow/report_cts.tcl``). The typical rows, and every figure without OCV, are from the same script on a copy of
-the same database, at the typical corner and with the functional SDC's ``set_timing_derate`` lines removed. On the
-copy with the SDC unchanged, the script gives the run's slow report exactly. The mean is the sign-off's
-``clock_arrival`` figure over the clock's registers, midway between early and late with OCV. The mean column is
-that of ``make signoff`` at ``450d95f`` (run record *Full pass*) and has not been read from this run. The tree has
-changed since then, and the late mean of ``flow/report_cts.tcl`` for ``core_clk`` at the slow corner moved from
-2.006 to 2.106 ns. The Liberty column is the clock tree path of the hand-off model of ``func`` (rise), which has no
+(``flow/report_cts.tcl``). The typical rows, and every figure without OCV, are from ``make clock-figures``, the
+same script on the same database at each corner, once with the functional SDC and once with its
+``set_timing_derate`` lines removed; its slow report with OCV equals the run's. The mean is the sign-off's
+``clock_arrival`` figure over the clock's registers, midway between early and late with OCV. The Liberty column is the clock tree path of the hand-off model of ``func`` (rise), which has no
 driver on the clock port and no OCV. The models of ``shift`` give the same clock tree paths.
 
 .. list-table::
@@ -228,62 +223,67 @@ driver on the clock port and no OCV. The models of ``shift`` give the same clock
      - skew, OCV
      - least, no OCV
      - greatest, no OCV
-     - mean (``450d95f``)
+     - mean
      - Liberty
    * - ``core_clk``
      - slow
-     - 1.758
-     - 2.337
-     - 0.579
-     - 1.851
-     - 2.226
-     - 1.926
-     - 1.757 to 2.128
+     - 1.751
+     - 2.218
+     - 0.467
+     - 1.843
+     - 2.112
+     - 2.022
+     - 1.748 to 2.013
+
    * - ``core_clk``
      - typical
-     - 1.140
-     - 1.536
-     - 0.396
-     - 1.199
-     - 1.462
-     - 1.242
-     - 1.143 to 1.403
+     - 1.139
+     - 1.459
+     - 0.320
+     - 1.198
+     - 1.389
+     - 1.303
+     - 1.141 to 1.329
+
    * - ``core_clk``
      - fast
-     - 0.799
-     - 1.097
-     - 0.298
-     - 0.841
-     - 1.045
-     - 0.864
-     - 0.807 to 1.009
+     - 0.803
+     - 1.055
+     - 0.252
+     - 0.846
+     - 1.005
+     - 0.906
+     - 0.811 to 0.968
+
    * - ``fabric_clk``
      - slow
-     - 0.571
-     - 0.796
-     - 0.225
-     - 0.601
-     - 0.758
-     - 0.690
-     - 0.446 to 0.594
+     - 0.554
+     - 0.763
+     - 0.209
+     - 0.583
+     - 0.727
+     - 0.686
+     - 0.435 to 0.570
+
    * - ``fabric_clk``
      - typical
-     - 0.370
-     - 0.522
-     - 0.152
-     - 0.389
-     - 0.497
-     - 0.441
-     - 0.292 to 0.393
+     - 0.357
+     - 0.500
+     - 0.143
+     - 0.376
+     - 0.476
+     - 0.440
+     - 0.283 to 0.376
+
    * - ``fabric_clk``
      - fast
-     - 0.253
-     - 0.359
-     - 0.106
-     - 0.266
-     - 0.342
-     - 0.299
-     - 0.208 to 0.279
+     - 0.244
+     - 0.344
+     - 0.100
+     - 0.257
+     - 0.327
+     - 0.298
+     - 0.201 to 0.267
 
 The Liberty figures lie below those without OCV, by up to 0.10 ns on ``core_clk`` and 0.16 ns on ``fabric_clk`` at
 the slow corner, because the model has no driver on the clock port. A chip that drives ``clk`` more weakly than a
@@ -380,9 +380,11 @@ path to cover its own hold.
 Setup uncertainty is 3% of the period (0.255 ns on ``core_clk``, 0.6 ns on ``fabric_clk``, 1.5 ns in ``shift``) and
 hold uncertainty 0.05 ns. ``m_axis_tready`` has no pin register, because it drives the load enable of the output
 skid buffer. ``hresetn`` is released synchronously to ``hclk`` and takes the AHB-Lite input budget, with recovery
-and removal timed to its registers. In ``make signoff`` at ``450d95f`` the worst output setup slack was +2.958 ns
-(``s_axis_tready``, slow) and the worst output hold slack +0.133 ns (``ahb_hrdata[27]``, fast), both in ``func``.
-The sign-off of this run met setup and hold at every port, mode and corner.
+and removal timed to its registers. The sign-off of this run met setup and hold at every port, mode and corner.
+Among the paths that its timing reports list, the closest at a port are the input hold of ``s_axis_tdata[6]``
+(+0.101 ns, fast, both modes), the output hold of ``ahb_hrdata[0]`` (+0.123 ns, fast) and the output setup of
+``s_axis_tready`` (+3.488 ns, fast), all in ``func``. The reports list the worst paths of each group, so output
+setup at the slow corner, which lies behind register paths, was not read.
 
 Power grid
 ----------
@@ -402,20 +404,16 @@ points on each net, which ``scripts/power_sources.tcl`` writes into the ``[power
 The block's share of the static drop budget is 3% on each rail (36 mV at 1.2 V), and the drop of the chip's own
 grid to the crossings comes on top of it.
 
-============ ============ ======== ================================================ ===================
-rail         drop         limit    worst point                                      run
-============ ============ ======== ================================================ ===================
-``VDD``      0.13% 1.6 mV 3%       ``u_accum0.sum_first[60]``, (2,347.25, 1,541.75) ``make signoff``
-                                                                                    at ``450d95f``
-                                                                                    (*Full pass*)
-``VSS``      0.16% 1.9 mV 3%       ``u_rotator1.partial_sum[0][84]``, (1,484.58,    ``make signoff``
-                                   480.36)                                          at ``450d95f``
-                                                                                    (*Full pass*)
-============ ============ ======== ================================================ ===================
+============ ============ ======== ===================================================================
+rail         drop         limit    worst point
+============ ============ ======== ===================================================================
+``VDD``      0.12% 1.5 mV 3%       ``clock_tap_delay11``, (1,919.00, 1,535.13)
+``VSS``      0.13% 1.6 mV 3%       ``clkbuf_3_4_0_clock_tap_south_east_column_net_regs``, (1,486.80,
+                                   479.67)
+============ ============ ======== ===================================================================
 
-The load is the 104.5 mW of the bench run ``test=workload`` (518 us simulated) in ``func`` at the typical corner,
-so both figures are estimates (see *Views*). The load and both figures come from ``make signoff`` at ``450d95f``
-(run record *Full pass*), because the power and IR figures of ``make signoff`` at ``73b6ae4`` have not been read.
+The load is the 103.1 mW of the bench run ``test=workload`` (518 us simulated) in ``func`` at the typical corner,
+so both figures are estimates (see *Views*).
 The figures hold only for the crossings given above. If the chip's straps lie elsewhere, the feed points must be
 written again with the chip's pitch and offset and the IR check run again. As an estimate, the drop along a strap
 between two feeds grows with the square of their spacing, so the chip's straps at a 400 um pitch would give about
@@ -457,7 +455,7 @@ Test mode and scan chains
 scan outputs, which are held low while it is 0. ``scan_en`` is 1 during shift and opens every clock gate. Neither
 has a pin register. The tester drives ``clk`` and ``hclk`` at 50 ns (20 MHz) in shift.
 
-Every flop is a scan flop (``sg13g2_sdfrbpq_*``), 7,660 in eight chains from ``scan_in[i]`` to ``scan_out[i]``.
+Every flop is a scan flop (``sg13g2_sdfrbpq_*``), 7,663 in eight chains from ``scan_in[i]`` to ``scan_out[i]``.
 No chain mixes the two clocks, and no chain ends on the first stage of a synchronizer. The ``hclk`` registers
 always form chain 2, so ``scan_in[2]`` and ``scan_out[2]`` are timed on ``fabric_clk`` in ``shift``, and the other
 chains take the remaining ports from west to east. The chains are stitched after global placement, by location, so
@@ -475,13 +473,13 @@ their order changes with every placement and the tester's patterns must come fro
    * - 2
      - ``hclk``
      - 86
-     - ``make signoff`` at ``73b6ae4``
+     - ``make signoff`` at ``09c09e8``
    * - 0, 1 and 3 to 7
      - ``clk``
-     - 1,082 each
-     - ``make signoff`` at ``73b6ae4``
+     - 1,082 or 1,083
+     - ``make signoff`` at ``09c09e8``
 
-A load of the longest chain takes 1,082 shift cycles, 54.1 us at 20 MHz. ``make scan-sim`` shifted every chain of
+A load of the longest chain takes 1,083 shift cycles, 54.2 us at 20 MHz. ``make scan-sim`` shifted every chain of
 the final netlist of this run with a capture pulse between two loads and found no mismatch. Only shift is timed.
 Capture, with ``scan_en`` at 0 and ``test_mode`` at 1, has no SDC of its own. Each scan port has a
 ``sg13g2_dlygate4sd3_1`` delay cell behind its port buffer, so that the paths from and to the scan ports meet hold
@@ -511,13 +509,11 @@ Antennas and density
 The block's flow repairs antennas with ``sg13g2_antennanp`` diodes at global routing and again in the ECO, which
 checks the antennas of its own routes, places a diode beside each gate over the ratio, legalizes it with every
 other cell locked and routes the diode's net and its neighbours' nets again. The final database of this run holds
-129 diodes, 10 of them from the first ECO round (9 and then 1 in its two antenna passes) and none from the second.
-The sign-off's antenna check found no net or pin over the kit's antenna rules. It still reports a failure, because
-the row of ``signoff/pending`` for the eleven nets of ``make signoff`` at ``450d95f`` is still listed and nothing
-fails under it. The abstract carries no antenna data for the pins. The chip's antenna check of a net that enters
+100 diodes, 75 from global routing, 24 from the first ECO round (22 and then 2 in its two antenna passes) and 1
+from the second. The sign-off's antenna check found no net over the kit's antenna rules. The abstract carries no antenna data for the pins. The chip's antenna check of a net that enters
 the block must therefore be run on the merged layout, where each input pin reaches the gate of a buffer.
 
-The sign-off DRC of ``make signoff`` at ``450d95f`` ran the kit's 862 KLayout rules on the block with the SRAMs as
+The sign-off DRC of this run ran the kit's KLayout rules on the block with the SRAMs as
 black boxes and did not check density. The block holds standard-cell fill (``sg13g2_fill_*``) but no metal fill.
 Metal fill and the density checks on every layer, inside the outline too, are left to the chip, on the merged
 layout. The block's timing and IR figures contain no fill parasitics.
