@@ -298,8 +298,9 @@ spine of a 685 um pin channel                               2
 
 The clock gates (``sg13g2_slgcp_1`` behind ``bpp_clock_gate``) are drive-1 cells that need about 0.65 ns to
 drive a branch. A gate at a branch root would add about 0.4 ns and force padding on every ungated branch, so each
-gate is cloned down to the leaf clusters. Each clone drives one cluster of at most 8 sinks and counts as one of
-the region's four stages. The test enable of every gate is ``scan_en``.
+gate is cloned down to the leaf clusters. Each clone drives one cluster of at most 4 sinks within 60 um and counts
+as one of the region's four stages, since a drive-1 clone with six sinks came within 3 ps of the 150 ps clock
+slew limit at the typical corner. The test enable of every gate is ``scan_en``.
 
 The SRAM clock pins are balanced with their own registers to within 0.1 ns, because the 0.6 ns skew limit covers
 them as well and leaves no room for a planned offset. The clock slew at the SRAM clock pins is held to 0.15 ns,

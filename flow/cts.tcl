@@ -8,8 +8,10 @@ set block [ord::get_db_block]
 set sink_limit 8
 set gate_master sg13g2_slgcp_1
 # a drive-1 gate copy with eight sinks over 80 um gave 0.2 ns of clock slew at the typical corner, over the
-# 0.15 ns limit, so a copy drives at most six sinks within 60 um
-set gate_sink_limit 6
+# 0.15 ns limit. At six sinks within 60 um, release 1.2's routed database read up to 0.152 ns at the typical
+# corner in the flow's timer (146.84 ps in the sign-off), on 2,958 of its 7,663 register clock pins, against
+# 0.102 ns at four sinks and 0.101 ns at three; so a copy drives at most four sinks within 60 um
+set gate_sink_limit 4
 set cluster_span 60.0
 set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
 
