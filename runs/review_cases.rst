@@ -88,9 +88,20 @@ was not caught.
      - change
      - why no test sees it
    * - 16
-     - the test-mode reset bypass held off in the copy of the core reset that clears the acknowledge synchronizer
-     - In test mode that synchronizer then leaves reset two cycles after the port. The acknowledge flop that it
-       samples is cleared by the port directly and cannot rise within those cycles, so no output changes.
+     - the test-mode bypass held off in ``u_fabric_reset``, the ``bpp_reset_sync`` of ``hresetn`` (the check names
+       the shared test-mode net after ``u_core_reset``); its reset reaches ``u_acknowledge_sync`` and the
+       bridge's ``request`` and ``pending``
+     - In test mode the fabric side then leaves reset two ``hclk`` edges after ``hresetn`` instead of at once.
+       Over those two edges ``core_ready``, whose synchronizer ``hresetn`` resets directly, is low in both
+       designs, so a transfer is rejected alike, nothing is accepted or raised, and ``request`` and ``pending``
+       stay 0 in both. The one register that differs is ``u_acknowledge_sync``, which in the design samples the
+       core's ``acknowledge`` over those edges. ``request`` falls when ``hresetn`` asserts, and ``acknowledge``
+       follows it down within three ``clk`` edges (two synchronizer stages and its own register); the
+       specification's shortest ``hresetn`` is 4 ``hclk`` and 4 ``clk`` periods (*Ports and registers*,
+       *Resets*), so the synchronizer samples 0 in both designs and no output changes. Only an ``hresetn``
+       shorter than that, released while the core still acknowledges the transfer it cut, would show the
+       mutant, as one more wait state on the first read; the bench keeps to the specified reset lengths. This
+       was read in the RTL, not proved by a tool.
    * - 91
      - ``!set_ready`` held at 1 in the walker's set choice
      - The set is then loaded a second time in the cycle the first entry is taken. Only a ``COMMIT`` performed in
