@@ -375,6 +375,7 @@ clock-check-fails:
 	  echo "clock-check-fails: the report over the targets passed"; exit 1; \
 	else echo "clock-check-fails: failed as it must"; fi
 include mk/checks.mk
+include mk/antenna.mk
 
 # from a clean checkout to GDS and views, then the sign-off command and the project's own checks
 .PHONY: signoff
