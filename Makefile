@@ -323,7 +323,7 @@ mode_of = $(word 1,$(subst _, ,$(1)))
 corner_of = $(word 2,$(subst _, ,$(1)))
 
 $(STAMPS)/handoff.hash: FORCE $(BUILD)/6_final.gds
-	$(call stamp,$(BUILD)/6_final.odb $(BUILD)/6_final.gds $(FLOW)/handoff.tcl $(foreach mode,$(MODES),$(FLOW)/bpp_$(mode).sdc) \
+	$(call stamp,$(BUILD)/6_final.odb $(BUILD)/6_final.gds $(FLOW)/handoff.tcl $(FLOW)/model_view.tcl $(foreach mode,$(MODES),$(FLOW)/bpp_$(mode).sdc) \
 	  scripts/check_cells.py $(FLOW_COMMON))
 
 $(HANDOFF)/$(TOP).lef: $(STAMPS)/handoff.hash $(KIT)/subset.txt
@@ -349,7 +349,7 @@ ABSTRACT_CASES := $(foreach mode,$(MODES),$(addprefix $(mode)_,$(CORNERS)))
 ABSTRACT_FAIL_CASES := abstract_scaled_arc abstract_removed_arc
 CHECK_ABSTRACT := $(PYTHON) scripts/check_abstract.py
 
-$(ABSTRACT)/routed_%.txt: $(HANDOFF)/$(TOP)_%.lib scripts/abstract_timing.tcl
+$(ABSTRACT)/routed_%.txt: $(HANDOFF)/$(TOP)_%.lib scripts/abstract_timing.tcl $(FLOW)/model_view.tcl
 	@mkdir -p $(@D)
 	$(call run,abstract_$*,$(FLOW_ENV) IN_ODB=$(BUILD)/6_final.odb MODE=$(call mode_of,$*) VIEW_CORNER=$(call corner_of,$*) \
 	  SDC_FILE=$(FLOW)/bpp_$(call mode_of,$*).sdc IN_SPEF=$(HANDOFF)/$(TOP)_$(call corner_of,$*).spef OUT_FIGURES=$@ \

@@ -47,6 +47,8 @@ if {$kind eq "liberty"} {
   set library ${top}_$::env(VIEW_MODE)_$corner
   read_timing_views [list $corner]
   set timing_model_view 1
+  source $::env(FLOW_DIR)/model_view.tcl
+  without_port_drivers
   read_sdc $::env(VIEW_SDC)
   read_spef $views/${top}_$corner.spef
   write_timing_model -library_name $library $views/$library.lib

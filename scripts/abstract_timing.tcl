@@ -7,6 +7,8 @@ read_db $::env(IN_ODB)
 read_timing_views [list $corner]
 set clock_tree_built 1
 set timing_model_view 1
+source $::env(FLOW_DIR)/model_view.tcl
+without_port_drivers
 read_sdc $::env(SDC_FILE)
 read_spef $::env(IN_SPEF)
 
