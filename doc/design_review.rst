@@ -6,7 +6,9 @@ were given only the requirements and the plan. They worked concrete cases throug
 operation, limits and mode changes, and budgets) and reported only faults they could show with a failing case.
 The plan was then fixed, and the *Specification* describes the fixed plan. A later change to the architecture is
 reviewed in the same way, and its findings are added below. R14 to R19 were found later by reading the plan and the
-requirements again, R20 to R26 by reading the results of the first whole sign-off run, and R27 by the bench test of requests that meet.
+requirements again, R20 to R26 by reading the results of the first whole sign-off run, R27 by the bench test of requests that meet,
+R28 by reading the clock slew of release 1.2, and R29 by timing release 1.2's Liberty models against the block
+without a port driver.
 
 .. list-table::
    :header-rows: 1
@@ -232,6 +234,25 @@ requirements again, R20 to R26 by reading the results of the first whole sign-of
      - Once the discard has ended and the walk and any readout are done, the walker restarts the accumulators'
        512-cycle initialization pass, shown by ``STATUS.INIT``. The model clears its tiles at the same point.
      - bench test ``resync_walk``, model test ``test_resync_in_mid_tile_clears_the_tile``
+   * - R28
+     - The worst clock slew at the typical corner was 146.84 ps against the limit of 150 ps. It lay at the
+       registers of drive-1 clock gate copies (``sg13g2_slgcp_1``, the subset's only gate with a test enable),
+       each of which drove up to six registers; 2,958 of the 7,663 register clock pins hung on such copies.
+     - low
+     - Each gate copy drives at most four registers within 60 um. In the flow's timer at global route the
+       copies' worst slew fell from 0.150 to 0.112 ns (``scripts/clock_slew_by_driver.tcl`` on the global-route
+       databases of release 1.2 and release 1.3).
+     - sign-off check ``clocks`` (slew at the typical corner); run record *Release 1.3*
+   * - R29
+     - The Liberty models were written with the SDC's ``sg13g2_buf_4`` on every data input, and
+       ``write_timing_model`` counts that driver into each arc of its port. A top that times its own driver into
+       the pin counts a driver twice: release 1.2's models read the input hold of ``m_axis_tready`` 0.053 ns
+       lower at the slow corner and 0.019 ns lower at the fast corner than the block without a driver.
+     - medium
+     - The sessions that write and check the models read the SDC without its drivers (``flow/model_view.tcl``),
+       so each input arc starts at the pin with an ideal transition. On release 1.2's database the new models
+       agree with the block to 0.0001 ns at every checked input.
+     - ``make abstract-check``, ``make abstract-check-fails``
 
 The budget review also worked through the checks below and found no fault in them. It noted that the 2.7 ns
 insertion cap holds only with trunk buffers about 300 um or more apart, which the plan requires.

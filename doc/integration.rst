@@ -5,7 +5,8 @@ Integration
 instance is a flat layout with eight SRAM macros, signal pins on Metal3 and Metal4 at the outline, and its supply
 on TopMetal1 straps that the chip's TopMetal2 grid joins from above. This chapter gives what the top level needs
 to place, connect, time and check the block. Unless a figure names another run, it comes from ``make signoff``
-at ``09c09e8`` (run record *Release 1.2*), the released database, which sign-off passes.
+at ``8b39b57`` (run record *Release 1.3*), the released database, which sign-off passes. The views were written
+from that database at ``d155576``, whose timing models carry no port driver.
 
 Views
 -----
@@ -33,8 +34,9 @@ mode's constraints.
    * - Liberty
      - ``bpp_func_slow.lib``, ``bpp_func_typ.lib``, ``bpp_func_fast.lib``, ``bpp_shift_slow.lib``,
        ``bpp_shift_typ.lib``, ``bpp_shift_fast.lib``
-     - ``write_timing_model`` from the SDC of the mode and the SPEF of the corner, one session for each mode and
-       corner (slow 1.08 V 125 C, typical 1.20 V 25 C, fast 1.32 V -40 C)
+     - ``write_timing_model`` from the SDC of the mode, read without its driving cells (``flow/model_view.tcl``),
+       and the SPEF of the corner, one session for each mode and corner (slow 1.08 V 125 C, typical 1.20 V 25 C,
+       fast 1.32 V -40 C)
    * - netlist
      - ``bpp.v``
      - ``write_verilog`` of the final database, flat, with fill, tie, spare and antenna cells and without supply
@@ -79,10 +81,10 @@ Some figures rest on typical-only or abstract SRAM models and are estimates.
 
    * - figure
      - model it rests on
-   * - power, 103.1 mW (estimate)
+   * - power, 103.9 mW (estimate)
      - the typical corner alone, activity of the bench run ``test=workload`` simulated without cell delays (no
        glitch power), and the SRAM power of the kit's typical SRAM Liberty (37.7 mW of the total)
-   * - static IR drop, 0.12% and 0.13% (estimate)
+   * - static IR drop, 0.12% and 0.14% (estimate)
      - the power above, with each SRAM's current at its Metal4 supply pins, since the abstract SRAM view has no
        internal grid
    * - clock slew limit of 150 ps
@@ -103,7 +105,7 @@ is 4,230 Metal3 tracks of 0.42 um, with track offset 0 on every signal layer, so
 chip's Metal4 and Metal3 track grid has every pin on a track in each orientation allowed below.
 
 Pins are placed by interface. Positions are pin centres, read from ``6_final.def`` of ``make signoff`` at
-``73b6ae4``, whose pin section is the same as that of ``make signoff`` at ``450d95f`` and at ``09c09e8``. Each pin is a 0.20 x 0.72 um
+``73b6ae4``, whose pin section is the same as that of ``make signoff`` at ``450d95f``, ``09c09e8`` and ``8b39b57``. Each pin is a 0.20 x 0.72 um
 rectangle on Metal4 at the north and south edges, and 0.72 x 0.20 um on Metal3 at the west and east edges, touching
 the outline. The position of every pin is in ``bpp.lef``.
 
@@ -197,7 +199,7 @@ The stream neighbours run on ``core_clk`` and exchange data with the block synch
 registers must be clocked at the block's insertion delay. The port budgets count from the mean clock arrival over
 the clock's registers (the mean column), so the clock at the neighbours' interface registers must arrive later than
 the clock at the block's ``clk`` pin by that mean, at every corner. The port registers lay within 0.140 ns of that
-mean at the slow corner (limit 0.5 ns), 0.119 ns at most. The insertion delay to every flop and
+mean at the slow corner (limit 0.5 ns), 0.113 ns at most. The insertion delay to every flop and
 SRAM clock pin is capped at 2.7 ns at the slow corner with OCV (``make clock-check``), and the neighbours' designs
 assume that cap. The skew with the OCV spread is limited to 0.6 ns. Both limits are met in this run, as the table
 shows.
@@ -381,9 +383,10 @@ Setup uncertainty is 3% of the period (0.255 ns on ``core_clk``, 0.6 ns on ``fab
 hold uncertainty 0.05 ns. ``m_axis_tready`` has no pin register, because it drives the load enable of the output
 skid buffer. ``hresetn`` is released synchronously to ``hclk`` and takes the AHB-Lite input budget, with recovery
 and removal timed to its registers. The sign-off of this run met setup and hold at every port, mode and corner.
-Among the paths that its timing reports list, the closest at a port are the input hold of ``s_axis_tdata[6]``
-(+0.101 ns, fast, both modes), the output hold of ``ahb_hrdata[0]`` (+0.123 ns, fast) and the output setup of
-``s_axis_tready`` (+3.488 ns, fast), all in ``func``. The reports list the worst paths of each group, so output
+Among the paths that its timing reports list, the closest at a port are the input hold of ``hresetn``
+(+0.106 ns, fast, ``func``), the input hold of ``ahb_hwdata[23]`` (+0.110 ns, fast, ``shift``), the output hold of
+``ahb_hrdata[0]`` (+0.125 ns, fast, ``func``) and the output setup of ``s_axis_tready`` (+3.471 ns, fast,
+``func``). The reports list the worst paths of each group, so output
 setup at the slow corner, which lies behind register paths, was not read.
 
 Power grid
@@ -407,12 +410,12 @@ grid to the crossings comes on top of it.
 ============ ============ ======== ===================================================================
 rail         drop         limit    worst point
 ============ ============ ======== ===================================================================
-``VDD``      0.12% 1.5 mV 3%       ``clock_tap_delay11``, (1,919.00, 1,535.13)
-``VSS``      0.13% 1.6 mV 3%       ``clkbuf_3_4_0_clock_tap_south_east_column_net_regs``, (1,486.80,
+``VDD``      0.12% 1.4 mV 3%       ``clkbuf_1_1_0_clock_tap_south_west_band_net_regs``, (438.96, 740.37)
+``VSS``      0.14% 1.6 mV 3%       ``clkbuf_3_4_0_clock_tap_south_east_column_net_regs``, (1,486.80,
                                    479.67)
 ============ ============ ======== ===================================================================
 
-The load is the 103.1 mW of the bench run ``test=workload`` (518 us simulated) in ``func`` at the typical corner,
+The load is the 103.9 mW of the bench run ``test=workload`` (518 us simulated) in ``func`` at the typical corner,
 so both figures are estimates (see *Views*).
 The figures hold only for the crossings given above. If the chip's straps lie elsewhere, the feed points must be
 written again with the chip's pitch and offset and the IR check run again. As an estimate, the drop along a strap
@@ -473,11 +476,11 @@ their order changes with every placement and the tester's patterns must come fro
    * - 2
      - ``hclk``
      - 86
-     - ``make signoff`` at ``09c09e8``
+     - ``make signoff`` at ``8b39b57``
    * - 0, 1 and 3 to 7
      - ``clk``
      - 1,082 or 1,083
-     - ``make signoff`` at ``09c09e8``
+     - ``make signoff`` at ``8b39b57``
 
 A load of the longest chain takes 1,083 shift cycles, 54.2 us at 20 MHz. ``make scan-sim`` shifted every chain of
 the final netlist of this run with a capture pulse between two loads and found no mismatch. Only shift is timed.
@@ -509,8 +512,15 @@ Antennas and density
 The block's flow repairs antennas with ``sg13g2_antennanp`` diodes at global routing and again in the ECO, which
 checks the antennas of its own routes, places a diode beside each gate over the ratio, legalizes it with every
 other cell locked and routes the diode's net and its neighbours' nets again. The final database of this run holds
-100 diodes, 75 from global routing, 24 from the first ECO round (22 and then 2 in its two antenna passes) and 1
-from the second. The sign-off's antenna check found no net over the kit's antenna rules. The abstract carries no antenna data for the pins. The chip's antenna check of a net that enters
+66 diodes, 55 from global routing and 11 from the first ECO round (9 and then 2 in its two antenna passes); the
+second round needed none. The sign-off's antenna check found no net over the kit's antenna rules.
+
+``make antenna-strict`` runs the kit's antenna deck with every diode disregarded, so that each gate is held to the
+ratio of 200 without one, as a chip's check may see the block. On this run's GDS it finds one net: ``net12412``,
+which drives ``A_MEN`` and ``A_WEN`` of ``u_seg0_even``, at a cumulative ratio of 203.0 and 208.9 at the SRAM's
+two input gates, 185.3 of it on a Metal3 run. The kit's SRAM abstract has no antenna data, so the block's repair
+and the sign-off do not see SRAM input gates, and the kit's own deck passes the net. The chip's antenna check of
+the merged layout may list this net; it is open in the block. On release 1.2's GDS the same deck found none. The abstract carries no antenna data for the pins. The chip's antenna check of a net that enters
 the block must therefore be run on the merged layout, where each input pin reaches the gate of a buffer.
 
 The sign-off DRC of this run ran the kit's KLayout rules on the block with the SRAMs as

@@ -137,6 +137,26 @@ uncertainty, placement parasitics and ideal clocks, except in the routed row. Ar
      - 0 (router), DRC pass
      - 1,132,699
      - *Release 1.2*
+   * - gate copies of at most four registers, trial from release 1.2's placement
+     - ``8b39b57``
+     - global route
+     - -0.014 (global route)
+     - -0.03
+     - +0.063 (fast, routing estimates)
+     - 0
+     - not routed
+     - see record
+     - *Release 1.3*
+   * - release 1.3, ``make signoff`` from a clean clone
+     - ``8b39b57``
+     - GDS, views, whole sign-off
+     - +0.484 (sign-off, all corners)
+     - 0.0
+     - +0.106 (fast)
+     - 0
+     - 0 (router), DRC pass
+     - 1,137,329
+     - *Release 1.3*
 
 The first three rows were run in a working tree whose flow scripts were ahead of the named commit. The fourth row
 was run by the test command on a clean clone of ``89da436`` and repeated exactly on ``2de345d``. The last row
