@@ -67,11 +67,19 @@ session of its own on the same SPEF and SDC and without derates, since the top a
 setup and hold of seven input ports and the clock-to-output delay of seven output ports in ``func``, and three scan
 inputs and two scan outputs in ``shift``, against a tolerance of 0.05 ns, the hold uncertainty of both clocks.
 ``make abstract-check-fails`` must fail on a copy of ``bpp_func_slow.lib`` with the clock-to-output arc of
-``m_axis_tvalid`` scaled by 1.1 and on a copy without the hold arc of ``ahb_hsel``. On the views of this run both
-damaged copies failed, and every Liberty model agreed with the routed block, 174 figures in all. The models' input
-setup times lie below the block's, by up to 0.043 ns, and their input hold times above it by as much, while the
-clock-to-output delays agree within 0.002 ns. A top level that times the block from its models
-should therefore keep 0.05 ns of setup margin on the block's inputs.
+``m_axis_tvalid`` scaled by 1.1 and on a copy without the hold arc of ``ahb_hsel``.
+
+Both the models and the block's own timing in that check read the SDC without its driving cells, since
+``write_timing_model`` counts an input's driving cell into each arc of the port, and a top that times its own
+driver into the pin would count a driver twice. Release 1.2's models, written with the SDC's ``sg13g2_buf_4`` on
+every data input, read the input hold of ``m_axis_tready`` 0.053 ns lower at the slow corner and 0.019 ns lower
+at the fast corner than the block without a driver (design review R29). An input arc of the models therefore
+starts at the pin with an ideal transition, and the arcs are single values, not tables of transition: the top adds
+its own driver and wire, and a slower edge at the pin than an ideal one slows the block's port buffer a little,
+which costs setup and helps hold. The views of this release were written so at ``d155576``; both damaged copies
+failed, and every model agreed with the routed block, 174 figures in all: the input setup and hold figures to
+0.0001 ns and the clock-to-output delays to 0.0013 ns. A top level should keep some setup margin on the block's
+inputs for the transition that its drivers give.
 
 Some figures rest on typical-only or abstract SRAM models and are estimates.
 
@@ -198,15 +206,15 @@ has a tree of its own.
 The stream neighbours run on ``core_clk`` and exchange data with the block synchronously, so their interface
 registers must be clocked at the block's insertion delay. The port budgets count from the mean clock arrival over
 the clock's registers (the mean column), so the clock at the neighbours' interface registers must arrive later than
-the clock at the block's ``clk`` pin by that mean, at every corner. The port registers lay within 0.140 ns of that
-mean at the slow corner (limit 0.5 ns), 0.113 ns at most. The insertion delay to every flop and
+the clock at the block's ``clk`` pin by that mean, at every corner. The port registers lay within 0.113 ns of that
+mean at the slow corner (limit 0.5 ns). The insertion delay to every flop and
 SRAM clock pin is capped at 2.7 ns at the slow corner with OCV (``make clock-check``), and the neighbours' designs
 assume that cap. The skew with the OCV spread is limited to 0.6 ns. Both limits are met in this run, as the table
 shows.
 
 The table is the one place for these figures, which change with every routed build. Delays are in ns from the clock
 port to the clock pins of the flops and SRAM macros, on parasitics extracted from the routed database of
-``make signoff`` at ``09c09e8``, with a ``sg13g2_buf_4`` driving the port. Least is the earliest arrival of the
+``make signoff`` at ``8b39b57``, with a ``sg13g2_buf_4`` driving the port. Least is the earliest arrival of the
 early analysis and greatest the latest of the late analysis. With OCV means the SDC's 5% derate. Skew is the
 greatest less the least with OCV. The slow and fast rows with OCV are the ``final_clock_*.txt`` reports of that run
 (``flow/report_cts.tcl``). The typical rows, and every figure without OCV, are from ``make clock-figures``, the
@@ -229,66 +237,66 @@ driver on the clock port and no OCV. The models of ``shift`` give the same clock
      - Liberty
    * - ``core_clk``
      - slow
-     - 1.751
-     - 2.218
-     - 0.467
-     - 1.843
-     - 2.112
-     - 2.022
-     - 1.748 to 2.013
+     - 1.740
+     - 2.183
+     - 0.443
+     - 1.832
+     - 2.079
+     - 2.003
+     - 1.737 to 1.979
 
    * - ``core_clk``
      - typical
-     - 1.139
-     - 1.459
-     - 0.320
-     - 1.198
-     - 1.389
-     - 1.303
-     - 1.141 to 1.329
+     - 1.130
+     - 1.436
+     - 0.306
+     - 1.189
+     - 1.367
+     - 1.290
+     - 1.132 to 1.307
 
    * - ``core_clk``
      - fast
-     - 0.803
-     - 1.055
-     - 0.252
-     - 0.846
-     - 1.005
-     - 0.906
-     - 0.811 to 0.968
+     - 0.797
+     - 1.030
+     - 0.233
+     - 0.839
+     - 0.981
+     - 0.897
+     - 0.804 to 0.944
 
    * - ``fabric_clk``
      - slow
-     - 0.554
-     - 0.763
-     - 0.209
-     - 0.583
-     - 0.727
-     - 0.686
-     - 0.435 to 0.570
+     - 0.566
+     - 0.764
+     - 0.198
+     - 0.596
+     - 0.728
+     - 0.683
+     - 0.437 to 0.560
 
    * - ``fabric_clk``
      - typical
-     - 0.357
-     - 0.500
-     - 0.143
-     - 0.376
+     - 0.365
+     - 0.499
+     - 0.134
+     - 0.386
      - 0.476
-     - 0.440
-     - 0.283 to 0.376
+     - 0.437
+     - 0.285 to 0.369
 
    * - ``fabric_clk``
      - fast
-     - 0.244
-     - 0.344
-     - 0.100
-     - 0.257
-     - 0.327
-     - 0.298
-     - 0.201 to 0.267
+     - 0.250
+     - 0.342
+     - 0.092
+     - 0.263
+     - 0.326
+     - 0.295
+     - 0.203 to 0.261
 
-The Liberty figures lie below those without OCV, by up to 0.10 ns on ``core_clk`` and 0.16 ns on ``fabric_clk`` at
-the slow corner, because the model has no driver on the clock port. A chip that drives ``clk`` more weakly than a
+The Liberty figures lie below those without OCV, by up to 0.10 ns on ``core_clk`` and 0.17 ns on ``fabric_clk`` at
+the slow corner, because the model has no driver on any port. A chip that drives ``clk`` more weakly than a
 ``sg13g2_buf_4`` into 20 fF adds the difference to every figure.
 
 Port timing

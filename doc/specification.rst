@@ -109,7 +109,7 @@ count includes them.
    * - measured
      - 53,027, with 5,199 tie cells counted apart
      - 7,663
-     - synthesis at ``CORDIC_STAGES`` 6, ``make signoff`` at ``09c09e8`` (run record *Release 1.2*)
+     - synthesis at ``CORDIC_STAGES`` 6, ``make signoff`` at ``8b39b57`` (run record *Release 1.3*)
 
 Backprojection pipeline
 -----------------------
