@@ -1,7 +1,7 @@
 # The kit's antenna deck with every antenna diode disregarded, so that each gate is held to the ratio without a
 # diode and a driver joined only through a higher metal does not count, run on the hand-off GDS. The deck is
 # written at run time from the kit's own antenna.drc; it takes about 35 minutes on one core.
-# A copy of the GDS without its diodes must fail.
+# A copy of the GDS without its diodes must fail. The GDS is copied into the hand-off folder with the abstract.
 KIT_ANTENNA_DECKS := $(KIT_TECH)/drc/rule_decks
 ANTENNA_STRICT ?= build/antenna_strict
 ANTENNA_FAIL_CASES := antenna_no_diodes
@@ -23,12 +23,12 @@ define antenna_deck
 	  -rd report=$(abspath $(2)) > $(2:.lyrdb=.log) 2>&1 || { tail -5 $(2:.lyrdb=.log); exit 1; }
 endef
 
-antenna-strict: $(ANTENNA_STRICT)/strict.drc $(HANDOFF)/$(TOP).gds
+antenna-strict: $(ANTENNA_STRICT)/strict.drc $(HANDOFF)/$(TOP).lef
 	@rm -f $(ANTENNA_STRICT)/$(TOP).lyrdb
 	$(call antenna_deck,$(HANDOFF)/$(TOP).gds,$(ANTENNA_STRICT)/$(TOP).lyrdb)
 	@$(ANTENNA_PYTHON) scripts/check_antenna_report.py $(ANTENNA_STRICT)/$(TOP).lyrdb
 
-antenna-strict-fails: $(ANTENNA_STRICT)/strict.drc $(HANDOFF)/$(TOP).gds
+antenna-strict-fails: $(ANTENNA_STRICT)/strict.drc $(HANDOFF)/$(TOP).lef
 	@for case in $(ANTENNA_FAIL_CASES); do \
 	  out=$(ANTENNA_STRICT)/$$case; rm -f $$out.lyrdb; \
 	  $(ANTENNA_PYTHON) scripts/damage_gds.py $(HANDOFF)/$(TOP).gds tests/cases/$$case.txt $$out.gds || exit 1; \
