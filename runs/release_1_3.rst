@@ -155,10 +155,21 @@ it. This is a listed miss of this release: the fix is a diode beside every SRAM 
 a gate area for the SRAM pins in a run-time copy of the abstract, so that the repair protects them; neither has
 been tried.
 
+Views and clock figures
+-----------------------
+
+At ``d155576``, on the same build, ``make handoff abstract-check abstract-check-fails`` wrote the timing models
+again without port drivers (design review R29); only the hand-off stage was redone, since no input of an
+earlier stage had changed. ``check_abstract: PASS, 174 figures within 0.050 ns``: the input setup and hold figures
+agree with the block to 0.0001 ns and the clock-to-output delays to 0.0013 ns, and both damaged copies failed.
+``make clock-figures`` then gave the clock table of the integration notes; its slow report with OCV equals the
+run's own ``final_clock_slow.txt``. ``make picture-routed`` drew the picture above.
+
 Release check
 -------------
 
-See the section of that name below, once the second ``--release`` run has ended.
+The second ``signoff run signoff/bpp.toml --release -j 8``, at ``d155576`` on the same build, had not ended when
+this record was written.
 
 Left unchecked
 --------------
