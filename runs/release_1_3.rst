@@ -168,8 +168,11 @@ run's own ``final_clock_slow.txt``. ``make picture-routed`` drew the picture abo
 Release check
 -------------
 
-The second ``signoff run signoff/bpp.toml --release -j 8``, at ``d155576`` on the same build, had not ended when
-this record was written.
+The second ``signoff run signoff/bpp.toml --release -j 8``, at ``d155576`` on the same build, took 53 minutes and
+ended::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bpp: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Left unchecked
 --------------
