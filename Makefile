@@ -23,7 +23,7 @@ KIT_VIEWS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(KI
 FLOW_COMMON := $(FLOW)/common.tcl $(FLOW)/settings.tcl $(FLOW)/rc.tcl
 FLOW_ENV := FLOW_DIR=$(FLOW) KIT_DIR=$(KIT) OUT_DIR=$(BUILD) TOP=$(TOP) SDC_FUNC=$(FLOW)/bpp_func.sdc TMPDIR=/tmp
 
-.PHONY: rc-fit handoff abstract-check abstract-check-fails clock-check clock-check-fails all kit synth floorplan scan pdn place reports cts cts-reports groute route eco finish check-cells check-cells-fails check-placed \
+.PHONY: rc-fit handoff abstract-check abstract-check-fails clock-check clock-check-fails all kit synth floorplan scan pdn place reports cts cts-reports groute route eco macro-antenna finish check-cells check-cells-fails check-placed \
   check-placed-fails check-floorplan check-floorplan-fails spare-cells-fails signoff-early signoff-config ci-place clean-flow FORCE
 all: place
 
@@ -176,17 +176,26 @@ rc-fit: $(BUILD)/6_eco.odb
 	$(FLOW_ENV) IN_ODB=$(BUILD)/6_route.odb OUT_DEF=$(BUILD)/6_route.def $(OPENROAD) -no_init -exit $(FLOW)/write_def.tcl > $(LOGS)/rc_fit_def.log 2>&1
 	$(PYTHON) scripts/fit_rc.py $(BUILD)/6_route.def $(BUILD)/6_route.spef
 
-# 10 final database, netlist and GDS
+# 10 SRAM inputs judged with the metal inside the macro, which the ECO's antenna check leaves out
+$(STAMPS)/macro_antenna.hash: FORCE $(BUILD)/6_eco.odb
+	$(call stamp,$(BUILD)/6_eco.odb $(FLOW)/macro_antenna_eco.tcl $(FLOW)/macro_antenna.tcl $(FLOW_COMMON))
+
+$(BUILD)/6_antenna.odb: $(STAMPS)/macro_antenna.hash
+	$(call run,macro_antenna,$(FLOW_ENV) IN_ODB=$(BUILD)/6_eco.odb OUT_ODB=$(BUILD)/6_antenna.odb $(OPENROAD) -no_init -exit $(FLOW)/macro_antenna_eco.tcl)
+
+macro-antenna: $(BUILD)/6_antenna.odb
+
+# 11 final database, netlist and GDS
 KIT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
 STREAM_LEFS := $(abspath $(KIT)/sg13g2_tech.lef $(KIT)/sg13g2_stdcell_subset.lef) \
   $(foreach macro,$(MACROS),$(KIT_ROOT)/sg13g2_sram/lef/$(macro).lef)
 STREAM_GDS := $(KIT_ROOT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT_ROOT)/sg13g2_sram/gds/$(macro).gds)
 
-$(STAMPS)/finish.hash: FORCE $(BUILD)/6_eco.odb
-	$(call stamp,$(BUILD)/6_eco.odb $(FLOW)/finish.tcl scripts/stream_gds.py $(FLOW_COMMON))
+$(STAMPS)/finish.hash: FORCE $(BUILD)/6_antenna.odb
+	$(call stamp,$(BUILD)/6_antenna.odb $(FLOW)/finish.tcl scripts/stream_gds.py $(FLOW_COMMON))
 
 $(BUILD)/6_final.gds: $(STAMPS)/finish.hash
-	$(call run,finish,$(FLOW_ENV) IN_ODB=$(BUILD)/6_eco.odb $(OPENROAD) -no_init -exit $(FLOW)/finish.tcl)
+	$(call run,finish,$(FLOW_ENV) IN_ODB=$(BUILD)/6_antenna.odb $(OPENROAD) -no_init -exit $(FLOW)/finish.tcl)
 	$(call run,gds,klayout -b -r scripts/stream_gds.py -rd in_def=$(BUILD)/6_final.def -rd top=$(TOP) \
 	  -rd out=$(BUILD)/6_final.gds -rd tech=$(KIT_TECH)/sg13g2.lyt -rd layer_map=$(KIT_TECH)/sg13g2.map \
 	  -rd lefs="$(STREAM_LEFS)" -rd gds="$(STREAM_GDS)")

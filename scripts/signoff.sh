@@ -31,6 +31,15 @@ if ! make finish handoff > "$logs/flow.log" 2>&1; then
 fi
 echo "PASS  flow"
 
+# the stricter antenna deck on one core beside the sign-off command, about 35 minutes a GDS
+{
+  make antenna-strict > "$logs/antenna-strict.log" 2>&1
+  echo $? > "$logs/antenna-strict.rc"
+  make antenna-strict-fails > "$logs/antenna-strict-fails.log" 2>&1
+  echo $? > "$logs/antenna-strict-fails.rc"
+} &
+strict=$!
+
 step signoff signoff run signoff/bpp.toml -j 8 --record --out build/signoff/bpp
 grep -E '^(PASS|FAIL|ERROR|OPEN|SIGNOFF) |^ +(fail|note)' "$logs/signoff.log"
 step clock-check make clock-check
@@ -47,6 +56,19 @@ step four-state-sim-final make four-state-sim FOUR_STATE_NETLIST=build/flow/6_fi
 step four-state-sim-fails make four-state-sim-fails
 step abstract-check make abstract-check
 step abstract-check-fails make abstract-check-fails
+
+wait $strict
+for name in antenna-strict antenna-strict-fails; do
+  if [ "$(cat "$logs/$name.rc" 2>/dev/null)" = 0 ]; then
+    echo "PASS  $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL  $name (log $logs/$name.log)"
+    tail -15 "$logs/$name.log"
+    failed=$((failed + 1))
+    missed="$missed $name"
+  fi
+done
 
 echo "$passed passed, $failed failed:$missed"
 [ "$failed" -eq 0 ]

@@ -1,0 +1,67 @@
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/macro_antenna.tcl
+
+read_db $::env(IN_ODB)
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+set block [ord::get_db_block]
+
+# SRAM input pins judged with their own ratio on the routed result; a diode against each pin within the
+# margin, then its net and the nets of the cells beside it routed again, up to two passes. The kit's deck read
+# the two pins of release 1.3 within 0.4 of the checker's figure plus the pin's own ratio, so 2% covers it.
+set macro_antenna_margin 0.02
+set diode_count 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set pins [macro_antenna_pins $out/6_macro_antenna$pass.rpt $macro_antenna_margin]
+  puts "macro antennas, pass $pass: [llength $pins] pins within [expr {round(100 * $macro_antenna_margin)}]% of the ratio"
+  foreach entry $pins {
+    puts "  [lindex $entry 1] on [lindex $entry 0]: [format %.1f [lindex $entry 2]] of [lindex $entry 3]"
+  }
+  if {![llength $pins]} { break }
+  if {$pass == 3} { error "macro antennas: [llength $pins] pins left after two passes" }
+
+  if {$pass == 1} { remove_fillers }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  }
+  global_route -start_incremental
+  set diodes {}
+  foreach entry $pins {
+    incr diode_count
+    lappend diodes [place_antenna_diode [lindex $entry 0] [lindex $entry 1] macro_antenna_diode$diode_count]
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
+
+  set reroute [dict create]
+  foreach diode $diodes {
+    set box [$diode getBBox]
+    set reach [micron 3.0]
+    puts "  [$diode getName] at [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] on [[[$diode findITerm A] getNet] getName]"
+    foreach inst [$block getInsts] {
+      set other [$inst getBBox]
+      if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach ||
+          [$other yMax] <= [$box yMin] || [$other yMin] >= [$box yMax]} { continue }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set reroute [$net getName] $net }
+      }
+    }
+  }
+  dict for {name net} $reroute {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "macro antennas, pass $pass: [llength $diodes] diodes, [dict size $reroute] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $out/6_macro_antenna${pass}_drc.rpt -drc_report_iter_step 0 -verbose 1
+}
+
+# the rest of the block by the checker's own rule after the new wires
+check_antennas -report_file $out/6_macro_antenna_all.rpt
+if {$diode_count} {
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  check_placement -verbose
+  global_connect
+}
+write_db $::env(OUT_ODB)
