@@ -6,7 +6,7 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signa
 set block [ord::get_db_block]
 
 # SRAM input pins judged with their own ratio on the routed result; a diode against each pin within the
-# margin, then its net and the nets of the cells beside it routed again, up to two passes. The kit's deck read
+# margin, then its net and the signal nets of the cells beside it routed again, up to two passes. The kit's deck read
 # the two pins of release 1.3 within 0.4 of the checker's figure plus the pin's own ratio, so 2% covers it.
 set macro_antenna_margin 0.02
 set diode_count 0
@@ -34,6 +34,8 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
   }
 
+  # clock nets keep their wires: a first run routed a padded leaf net of the seg0 channel again beside a
+  # diode, which took 0.12 ns off that channel's insertion and raised the skew with OCV from 0.443 to 0.515 ns
   set reroute [dict create]
   foreach diode $diodes {
     set box [$diode getBBox]
@@ -45,7 +47,8 @@ for {set pass 1} {$pass <= 3} {incr pass} {
           [$other yMax] <= [$box yMin] || [$other yMin] >= [$box yMax]} { continue }
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set reroute [$net getName] $net }
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} { continue }
+        dict set reroute [$net getName] $net
       }
     }
   }
