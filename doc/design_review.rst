@@ -7,8 +7,8 @@ operation, limits and mode changes, and budgets) and reported only faults they c
 The plan was then fixed, and the *Specification* describes the fixed plan. A later change to the architecture is
 reviewed in the same way, and its findings are added below. R14 to R19 were found later by reading the plan and the
 requirements again, R20 to R26 by reading the results of the first whole sign-off run, R27 by the bench test of requests that meet,
-R28 by reading the clock slew of release 1.2, and R29 by timing release 1.2's Liberty models against the block
-without a port driver.
+R28 by reading the clock slew of release 1.2, R29 by timing release 1.2's Liberty models against the block
+without a port driver, and R30 by the stricter antenna deck on release 1.3's GDS.
 
 .. list-table::
    :header-rows: 1
@@ -253,6 +253,17 @@ without a port driver.
        so each input arc starts at the pin with an ideal transition. On release 1.2's database the new models
        agree with the block to 0.0001 ns at every checked input.
      - ``make abstract-check``, ``make abstract-check-fails``
+   * - R30
+     - On release 1.3's GDS the stricter antenna deck found ``net12412``, into ``A_MEN`` and ``A_WEN`` of
+       ``u_seg0_even``, at 203.0 and 208.9 against the ratio of 200, while the router's checker passed the pins
+       at 186.7 and 193.3. The checker leaves out the metal inside the SRAM between the pin and its gates, which
+       the SRAM LEF gives as the pin's own ratio (``ANTENNAMAXAREACAR``, 16.0 and 15.3 here, up to 82.4 on the
+       address pins).
+     - medium
+     - A stage after the ECO (``flow/macro_antenna_eco.tcl``) adds each SRAM input pin's own ratio to the
+       checker's figures and places a diode against every pin within 2% of the rule. On release 1.3's database
+       it found those two pins, at 202.7 and 208.5, and none after their diodes were routed.
+     - ``make antenna-strict``, ``make antenna-strict-fails``, both in ``make signoff``; run record *Release 1.4*
 
 The budget review also worked through the checks below and found no fault in them. It noted that the 2.7 ns
 insertion cap holds only with trunk buffers about 300 um or more apart, which the plan requires.

@@ -523,13 +523,20 @@ other cell locked and routes the diode's net and its neighbours' nets again. The
 66 diodes, 55 from global routing and 11 from the first ECO round (9 and then 2 in its two antenna passes); the
 second round needed none. The sign-off's antenna check found no net over the kit's antenna rules.
 
-``make antenna-strict`` runs the kit's antenna deck with every diode disregarded, so that each gate is held to the
-ratio of 200 without one, as a chip's check may see the block. On this run's GDS it finds one net: ``net12412``,
-which drives ``A_MEN`` and ``A_WEN`` of ``u_seg0_even``, at a cumulative ratio of 203.0 and 208.9 at the SRAM's
-two input gates, 185.3 of it on a Metal3 run. The kit's SRAM abstract has no antenna data, so the block's repair
-and the sign-off do not see SRAM input gates, and the kit's own deck passes the net. The chip's antenna check of
-the merged layout may list this net; it is open in the block. On release 1.2's GDS the same deck found none. The abstract carries no antenna data for the pins. The chip's antenna check of a net that enters
-the block must therefore be run on the merged layout, where each input pin reaches the gate of a buffer.
+The router's antenna checker, which the flow and the sign-off use, leaves out the metal inside a macro between its
+pin and its gates. The SRAM LEFs give it as each input pin's own cumulative ratio (``ANTENNAMAXAREACAR``, 3.2 to
+82.4). A stage after the ECO (``flow/macro_antenna_eco.tcl``) adds that ratio to the checker's figures for every SRAM
+input pin and places a diode against each pin that comes within 2% of the rule.
+
+``make antenna-strict`` runs the kit's antenna deck on the hand-off GDS with each layer's ratio taken on the metal
+joined up to that layer, so that a diode or a driver that the net reaches only through a higher metal does not
+protect the gate, and the SRAMs' own metal counts. On release 1.3's GDS it finds one net, ``net12412``, which
+drives ``A_MEN`` and ``A_WEN`` of ``u_seg0_even``, at 203.0 and 208.9 against 200. The checker gives 186.7 and
+193.3 at these pins, and the pins' own ratios of 16.0 and 15.3 make up the difference to within 0.4. No other
+SRAM input pin of release 1.3 comes within 10% of the rule by that sum. The kit's deck as shipped passes the net.
+
+The block's abstract LEF carries no antenna data for its pins, so the chip's antenna check of a net that enters
+the block must be run on the merged layout, where each input pin reaches the gate of a buffer.
 
 The sign-off DRC of this run ran the kit's KLayout rules on the block with the SRAMs as
 black boxes and did not check density. The block holds standard-cell fill (``sg13g2_fill_*``) but no metal fill.

@@ -1,7 +1,9 @@
-# The kit's antenna deck with every antenna diode disregarded, so that each gate is held to the ratio without a
-# diode and a driver joined only through a higher metal does not count, run on the hand-off GDS. The deck is
-# written at run time from the kit's own antenna.drc; it takes about 35 minutes on one core.
-# A copy of the GDS without its diodes must fail. The GDS is copied into the hand-off folder with the abstract.
+# The kit's antenna deck, changed so that each layer's ratio is taken on the metal joined up to that layer and
+# only diffusion joined by then protects the gate, as in the technology LEF's rule: a diode or a driver that the
+# net reaches through a higher metal does not count, and the limit is always the one without a diode (200). The
+# deck as shipped credits a diode anywhere on the net. It also counts the metal inside the SRAMs, which the
+# router's checker leaves out. The deck is written at run time from the kit's own antenna.drc and run on the
+# hand-off GDS; it takes about 35 minutes on one core. A copy of the GDS without its diodes must fail.
 KIT_ANTENNA_DECKS := $(KIT_TECH)/drc/rule_decks
 ANTENNA_STRICT ?= build/antenna_strict
 ANTENNA_FAIL_CASES := antenna_no_diodes

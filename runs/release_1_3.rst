@@ -137,11 +137,11 @@ The clock slew now lies 39 ps inside its limit, and the worst slew is no longer 
 Stricter antenna deck
 ---------------------
 
-``make antenna-strict`` runs the kit's antenna deck with every diode disregarded, so that each gate is held to the
-ratio of 200 without one, on the hand-off GDS (about 35 minutes on one core). ``make antenna-strict-fails``
-removes the 100 diodes from release 1.2's GDS, and the deck then found 39 nets over the ratio on Metal3 and above,
-so the target fails as it must. On release 1.2's GDS the deck found no violation. On this run's GDS it found
-one net::
+``make antenna-strict`` runs the kit's antenna deck on the hand-off GDS with each layer's ratio taken on the metal
+joined up to that layer, so that only a diode or driver joined by then protects the gate, against the ratio of 200
+(about 35 minutes on one core). ``make antenna-strict-fails`` removes the 100 diodes from release 1.2's GDS, and
+the deck then found 39 nets over the ratio on Metal3 and above, so the target fails as it must. On release 1.2's
+GDS the deck found no violation. On this run's GDS it found one net::
 
     Ant.b_Metal3: 4
     ...
@@ -149,11 +149,10 @@ one net::
 
 The four gate areas lie inside ``u_seg0_even``, under its pins ``A_MEN`` and ``A_WEN``, which the SRAM wrapper
 ties to one net, ``net12412``. Its cumulative ratio is 203.0 at the one gate and 208.9 at the other, against 200,
-of which 185.3 is a Metal3 run. The kit's SRAM abstract has no antenna data, so the flow's antenna repair, the ECO
-and the sign-off's ``antenna`` check see no gate on that pin; the kit's own deck, which the sign-off runs, passes
-it. This is a listed miss of this release: the fix is a diode beside every SRAM input pin whose net runs long, or
-a gate area for the SRAM pins in a run-time copy of the abstract, so that the repair protects them; neither has
-been tried.
+of which 185.3 is a Metal3 run. The kit's own deck, which the sign-off runs, passes it, and so does the sign-off's
+``antenna`` check. This is a listed miss of this release. The cause was first put down to SRAM abstracts without
+antenna data. They do carry it, and the cause is that the router's checker leaves out the pins' own ratio inside
+the SRAM (record *Release 1.4*, design review R30).
 
 Views and clock figures
 -----------------------
