@@ -34,8 +34,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
   }
 
-  # clock nets keep their wires: a first run routed a padded leaf net of the seg0 channel again beside a
-  # diode, which took 0.12 ns off that channel's insertion and raised the skew with OCV from 0.443 to 0.515 ns
+  # other clock nets keep their wires
   set reroute [dict create]
   foreach diode $diodes {
     set box [$diode getBBox]
@@ -54,6 +53,13 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
   dict for {name net} $reroute {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  # the trunk and H-tree nets are routed again whole, as in the ECO: left in place, the router took seven of them
+  # up in part, which moved the seg0 channel's insertion 0.12 ns earlier
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} { continue }
+    odb::dbWire_destroy [$net getWire]
+    dict set reroute [$net getName] $net
   }
   puts "macro antennas, pass $pass: [llength $diodes] diodes, [dict size $reroute] nets routed again"
   global_route -end_incremental
