@@ -5,8 +5,9 @@ Integration
 instance is a flat layout with eight SRAM macros, signal pins on Metal3 and Metal4 at the outline, and its supply
 on TopMetal1 straps that the chip's TopMetal2 grid joins from above. This chapter gives what the top level needs
 to place, connect, time and check the block. Unless a figure names another run, it comes from ``make signoff``
-at ``8b39b57`` (run record *Release 1.3*), the released database, which sign-off passes. The views were written
-from that database at ``d155576``, whose timing models carry no port driver.
+at ``2705c87`` (run record *Release 1.4*), the released database, which sign-off passes, and its views. Release
+1.4 differs from release 1.3 (``make signoff`` at ``8b39b57``) only by two antenna diodes placed after the ECO and the nets routed again with them.
+Where a figure below names release 1.3's run, release 1.4's run gave the same figure.
 
 Views
 -----
@@ -76,9 +77,9 @@ every data input, read the input hold of ``m_axis_tready`` 0.053 ns lower at the
 at the fast corner than the block without a driver (design review R29). An input arc of the models therefore
 starts at the pin with an ideal transition, and the arcs are single values, not tables of transition: the top adds
 its own driver and wire, and a slower edge at the pin than an ideal one slows the block's port buffer a little,
-which costs setup and helps hold. The views of this release were written so at ``d155576``; both damaged copies
+which costs setup and helps hold. The views of this release were written so at ``2705c87``; both damaged copies
 failed, and every model agreed with the routed block, 174 figures in all: the input setup and hold figures to
-0.0001 ns and the clock-to-output delays to 0.0013 ns. A top level should keep some setup margin on the block's
+within 0.0001 ns and the clock-to-output delays to 0.0013 ns. A top level should keep some setup margin on the block's
 inputs for the transition that its drivers give.
 
 Some figures rest on typical-only or abstract SRAM models and are estimates.
@@ -214,7 +215,8 @@ shows.
 
 The table is the one place for these figures, which change with every routed build. Delays are in ns from the clock
 port to the clock pins of the flops and SRAM macros, on parasitics extracted from the routed database of
-``make signoff`` at ``8b39b57``, with a ``sg13g2_buf_4`` driving the port. Least is the earliest arrival of the
+``make signoff`` at ``8b39b57``, with a ``sg13g2_buf_4`` driving the port; ``make clock-figures`` on release 1.4's
+database gave the same figures. Least is the earliest arrival of the
 early analysis and greatest the latest of the late analysis. With OCV means the SDC's 5% derate. Skew is the
 greatest less the least with OCV. The slow and fast rows with OCV are the ``final_clock_*.txt`` reports of that run
 (``flow/report_cts.tcl``). The typical rows, and every figure without OCV, are from ``make clock-figures``, the
@@ -519,14 +521,16 @@ Antennas and density
 
 The block's flow repairs antennas with ``sg13g2_antennanp`` diodes at global routing and again in the ECO, which
 checks the antennas of its own routes, places a diode beside each gate over the ratio, legalizes it with every
-other cell locked and routes the diode's net and its neighbours' nets again. The final database of this run holds
-66 diodes, 55 from global routing and 11 from the first ECO round (9 and then 2 in its two antenna passes); the
-second round needed none. The sign-off's antenna check found no net over the kit's antenna rules.
+other cell locked and routes the diode's net and its neighbours' nets again. The final database of release 1.4
+holds 68 diodes: 55 from global routing, 11 from the first ECO round (9 and then 2 in its two antenna passes), none
+from the second, and 2 from the SRAM pin stage below. The sign-off's antenna check found no net over the kit's
+antenna rules.
 
 The router's antenna checker, which the flow and the sign-off use, leaves out the metal inside a macro between its
 pin and its gates. The SRAM LEFs give it as each input pin's own cumulative ratio (``ANTENNAMAXAREACAR``, 3.2 to
 82.4). A stage after the ECO (``flow/macro_antenna_eco.tcl``) adds that ratio to the checker's figures for every SRAM
-input pin and places a diode against each pin that comes within 2% of the rule.
+input pin and places a diode against each pin that comes within 2% of the rule. In release 1.4 it placed two,
+on ``net12412`` at ``A_MEN`` and ``A_WEN`` of ``u_seg0_even``, and its second pass found no pin within 2%.
 
 ``make antenna-strict`` runs the kit's antenna deck on the hand-off GDS with each layer's ratio taken on the metal
 joined up to that layer, so that a diode or a driver that the net reaches only through a higher metal does not

@@ -157,6 +157,26 @@ uncertainty, placement parasitics and ideal clocks, except in the routed row. Ar
      - 0 (router), DRC pass
      - 1,137,329
      - *Release 1.3*
+   * - SRAM pin antenna stage, first two attempts, stopped in sign-off
+     - ``f488fcd``, ``63e9788``
+     - GDS, views
+     - +0.432 (flow's final report, slow)
+     - 0.0
+     - +0.062 (flow's final report, fast)
+     - 0
+     - 0 (router)
+     - not measured
+     - *Release 1.4*
+   * - release 1.4, ``make signoff`` on release 1.3's databases up to the ECO
+     - ``2705c87``
+     - GDS, views, whole sign-off
+     - +0.484 (sign-off, all corners)
+     - 0.0
+     - +0.106 (fast)
+     - 0
+     - 0 (router), DRC pass
+     - 1,137,340
+     - *Release 1.4*
 
 The first three rows were run in a working tree whose flow scripts were ahead of the named commit. The fourth row
 was run by the test command on a clean clone of ``89da436`` and repeated exactly on ``2de345d``. The last row
