@@ -125,8 +125,11 @@ drew the picture above.
 Release check
 -------------
 
-``signoff run signoff/bpp.toml --release -j 8`` was started at ``20bcf29`` on the same build, with this run's
-record committed. Its verdict is not yet recorded.
+``signoff run signoff/bpp.toml --release -j 8``, at ``20bcf29`` on the same build with this run's record
+committed, took 47 minutes and ended::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bpp: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Left unchecked
 --------------
