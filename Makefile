@@ -309,6 +309,11 @@ FORCE:
 test:
 	bash scripts/test.sh
 
+# the outline that the rule gives for the current synthesis, against the one fixed at RTL freeze
+.PHONY: outline
+outline: $(BUILD)/synth.v
+	$(PYTHON) scripts/derive_outline.py $(BUILD)/synth_units.txt
+
 # layout picture of the placed design, for the run records
 PICTURE_LEFS := $(KIT_ROOT)/sg13g2_stdcell/lef/sg13g2_tech.lef,$(KIT_ROOT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef,$(KIT_ROOT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef,$(KIT_ROOT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 .PHONY: picture

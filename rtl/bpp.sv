@@ -1,5 +1,5 @@
 module bpp #(
-  parameter int CORDIC_STAGES = 6
+  parameter int CORDIC_STAGES = 12
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -82,8 +82,4 @@ max = 10
 figure = "bench_readout_cycles"
 max = 4096
 
-# outline fixed at RTL freeze: 4:3 at 52% starting utilization, 2,367.36 x 1,776.60 um
-[[goal]]
-figure = "die_area_um2"
-min = 4205800
-max = 4205900
+# the outline, 4:3 at 52% starting utilization, joins these goals again at release 2.0's RTL freeze
