@@ -390,6 +390,7 @@ clock-check-fails:
 	else echo "clock-check-fails: failed as it must"; fi
 include mk/checks.mk
 include mk/antenna.mk
+include mk/readout_rate.mk
 
 # from a clean checkout to GDS and views, then the sign-off command and the project's own checks
 .PHONY: signoff

@@ -194,7 +194,36 @@ def case_resync(stages):
     return result
 
 
-CASE_LIST = [("drain", case_drain), ("halves", case_halves), ("sets", case_sets), ("resync", case_resync)]
+# each tile's first two pings wait through the readout before it and start on the pixels cleared last
+def case_next_tile(stages):
+    scene = standard_scene(111)
+    build = SetBuilder()
+    build.setup(STANDARD["pitch"], (-1, 0, 0, 0), STANDARD["phase_rate"], 7, ramp_coef(1500, 60))
+    tiles = [
+        (0, [(31, 0, 31), (16, 0, 31), (1, 0, 31)]),
+        (0, [(31, 30, 31), (0, 0, 31), (20, 0, 31)]),
+        (400, [(0, 0, 31), (31, 30, 31), (12, 0, 31)]),
+        (0, [(31, 31, 31), (1, 0, 0), (9, 0, 31)]),
+    ]
+    for gap, pings in tiles:
+        if gap:
+            build.idle(gap)
+        for index, (centre, first, last) in enumerate(pings):
+            standard_ping(build, scene, centre, first, last, last=int(index == len(pings) - 1))
+    build.wait_tiles(len(tiles))
+    build.end()
+    result, walks = simulate(build.script, stages)
+    boundaries = [entry[2] for entry in walks]
+    if boundaries != ["isolated"] * 3 + ["isolated", "back-to-back", "isolated"] * (len(tiles) - 1):
+        raise AssertionError(f"next_tile case walks {boundaries}")
+    if len(result.beats) != len(tiles) * 1024:
+        raise AssertionError("next_tile case gives no four tiles")
+    write_folder("next_tile", result.script, result.beats, result.counts)
+    return result
+
+
+CASE_LIST = [("drain", case_drain), ("halves", case_halves), ("sets", case_sets), ("resync", case_resync),
+             ("next_tile", case_next_tile)]
 
 
 def main(selected):

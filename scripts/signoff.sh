@@ -56,6 +56,8 @@ step four-state-sim-final make four-state-sim FOUR_STATE_NETLIST=build/flow/6_fi
 step four-state-sim-fails make four-state-sim-fails
 step abstract-check make abstract-check
 step abstract-check-fails make abstract-check-fails
+step readout-rate make readout-rate
+step readout-rate-fails make readout-rate-fails
 
 wait $strict
 for name in antenna-strict antenna-strict-fails; do
