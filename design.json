@@ -71,8 +71,7 @@
       "+test=scan +seed=1",
       "+test=tiles",
       "+test=drain,halves,cut",
-      "+test=release,sets,resync,collide,resync_walk",
-      "+test=next_tile"
+      "+test=release,sets,resync,collide,resync_walk,next_tile"
     ],
     "timescale": "1ns/1ps"
   },
