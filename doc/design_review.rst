@@ -279,3 +279,55 @@ accumulate loop    the four-way select and 32-bit add close in one core period
 port budgets       about 4.8 ns remain inside the block for stream inputs and 10.4 ns for AHB-Lite
 static IR drop     the grid holds the drop within 3% per rail
 ================== ==========================================================================================
+
+Release 2.0
+-----------
+
+Release 2.0 builds the planned 12 CORDIC stages, so that a readout makes one read a cycle in both passes. The
+change was reviewed in the same way, and its findings form a series of their own, numbered R14 to R17 as the
+review numbered them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - outcome
+     - covered by
+   * - R14
+     - With reads issued only against free entries and a slice of a few entries, the second pass cannot send one
+       beat a cycle, because a read takes about 20 cycles to reach the slice.
+     - high
+     - The datapath of ``bpp_interf`` stops as a whole while the slice is full, so no pixel in flight needs an
+       entry. Four entries (the output register, two for the read latency and one for the pixel that enters
+       as the level is sampled) give one beat a cycle with ``m_axis_tready`` high: 2,048 cycles, 23 cycles from
+       read to beat. With a sink that takes a beat every N cycles the readout is longer than the cycles that
+       the sink refuses: 3,848 cycles at N = 2 and 4,768 at N = 3, against 3,072 and 4,096 (only the second
+       pass sends beats). Reads wait until the slice holds at most one entry, so under back-pressure the
+       datapath empties and each burst loses about 22 beat slots. Open, see *Specification*, section *Tile
+       banking and readout*.
+     - bench (2,048 with ``m_axis_tready`` high, every tile); ``make readout-rate``, which fails at N = 2 and 3
+   * - R15
+     - With one arctangent, block (7, 7)'s sum competes with pixel (0, 0) of the second pass for a slot.
+     - medium
+     - Already handled. The block phases have their own arctangent (``u_block_cordic``). Block rows 0 to 6
+       are complete 128 cycles before the second pass first needs row 0, and row 7 694 cycles before it needs
+       row 28.
+     - every tile of every bench run at 12 stages, height included, against the model
+   * - R16
+     - The next tile's first update to (0, 0) reads bank 0 while the clear of (31, 31) writes it.
+     - medium
+     - Not reachable. ``readout_busy`` falls only when both banks' clear entries are empty (T + 3 after the
+       last read at T), and the next tile's first ping then waits for the drained pipeline (T + 24) and takes 21
+       cycles to its first read (T + 46). The clear rule stays as the guard, and with the pipeline's drain it
+       leaves a margin of 45 cycles after the last clear.
+     - bench run ``test=next_tile``: three tile boundaries whose first updates fall on (31, 30), (31, 31), (0, 0)
+       and both banks at the earliest cycle, four tiles against the model
+   * - R17
+     - At 12 stages the outline fixed for release 1.x would start at a utilization of 0.533, above the 52% target.
+     - medium
+     - The outline was derived again at release 2.0's RTL freeze (``732ea63``) by the same rule: 2,398.08 x
+       1,799.28 um, starting utilization 0.5197.
+     - ``make outline``, ``make check-floorplan``, the goal ``die_area_um2``

@@ -108,13 +108,13 @@ The SRAM macros are black boxes in DRC and LVS. The kit's own views are used for
 Outline and pins
 ----------------
 
-The outline is 2,367.36 x 1,776.60 um with its origin at the south-west corner, and the core is 2,347.20 x
-1,753.92 um, inset by 10.08 um in x and 11.34 um in y. The width is 4,932 Metal4 tracks of 0.48 um and the height
-is 4,230 Metal3 tracks of 0.42 um, with track offset 0 on every signal layer, so a block whose origin lies on the
+The outline is 2,398.08 x 1,799.28 um with its origin at the south-west corner, and the core is 2,377.92 x
+1,776.60 um, inset by 10.08 um in x and 11.34 um in y. The width is 4,996 Metal4 tracks of 0.48 um and the height
+is 4,284 Metal3 tracks of 0.42 um, with track offset 0 on every signal layer, so a block whose origin lies on the
 chip's Metal4 and Metal3 track grid has every pin on a track in each orientation allowed below.
 
-Pins are placed by interface. Positions are pin centres, read from ``6_final.def`` of ``make signoff`` at
-``73b6ae4``, whose pin section is the same as that of ``make signoff`` at ``450d95f``, ``09c09e8`` and ``8b39b57``. Each pin is a 0.20 x 0.72 um
+Pins are placed by interface. Positions are pin centres, read from the routed database of ``make signoff`` at
+``732ea63``. Each pin is a 0.20 x 0.72 um
 rectangle on Metal4 at the north and south edges, and 0.72 x 0.20 um on Metal3 at the west and east edges, touching
 the outline. The position of every pin is in ``bpp.lef``.
 
@@ -131,28 +131,28 @@ the outline. The position of every pin is in ``bpp.lef``.
      - 68
      - west
      - Metal3
-     - y 900.48 (``s_axis_tdata[0]``) to 1,041.18, 2.10 apart, in the middle band (570.88 to 1,205.72)
+     - y 923.58 (``s_axis_tdata[0]``) to 1,064.28, 2.10 apart, in the middle band (570.88 to 1,228.40)
    * - output stream ``m_axis_*``
      - 36
      - east
      - Metal3
-     - y 837.48 (``m_axis_tdata[0]``) to 910.98, 2.10 apart, in the middle band (514.02 to 1,262.58)
+     - y 837.48 (``m_axis_tdata[0]``) to 910.98, 2.10 apart, in the middle band (514.02 to 1,285.26)
    * - AHB-Lite ``ahb_*``, ``hclk``, ``hresetn``
      - 95
      - south
      - Metal4
-     - x 777.12 to 1,254.72 in the middle column (755.57 to 1,512.48); inputs 777.12 to 1,240.32, outputs
-       1,110.72 to 1,254.72, ``hresetn`` at 1,050.72, ``hclk`` at 1,187.52
+     - x 777.12 to 1,254.72 in the middle column (755.57 to 1,543.20); inputs 777.12 to 1,254.72, outputs
+       1,117.92 to 1,225.92, ``hresetn`` at 1,050.72, ``hclk`` at 1,249.92
    * - core clock ``clk``
      - 1
      - north
      - Metal4
-     - x 1,183.68, the midpoint of the north edge
+     - x 1,199.04, the midpoint of the north edge
    * - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 19
      - north
      - Metal4
-     - x 1,161.12 to 1,204.32, 2.40 apart, around ``clk``
+     - x 1,177.92 to 1,221.12, 2.40 apart, around ``clk``
 
 Layers and blockages
 --------------------
@@ -186,13 +186,13 @@ figure holds where the chip's straps cross the block at the analysed positions (
      - the same y as R0, so one chip grid feeds an R0 and an MY copy alike
    * - MX, R180
      - AHB-Lite north, ``clk`` and the test pins south, and for R180 the streams swapped as in MY
-     - ``VDD`` at 126.6 um and ``VSS`` at 26.6 um above the placed south edge, each every 200 um
+     - ``VDD`` at 149.28 um and ``VSS`` at 49.28 um above the placed south edge, each every 200 um
    * - R90, R270 and their mirrors
      - not allowed: Metal3 pins would lie on north and south edges
      - not allowed: the straps would run parallel to the chip's
 
 The two engines can therefore stand as R0 and MY at the same y, or at y positions that differ by a multiple of
-200 um, and both are fed as analysed. An MX or R180 copy on the same chip grid needs its south edge 76.6 um
+200 um, and both are fed as analysed. An MX or R180 copy on the same chip grid needs its south edge 99.28 um
 below that of an R0 copy, modulo 200 um. Any other phase of the chip grid needs the feed points written again
 with the chip's pitch and offset (``scripts/power_sources.tcl``) and a new IR run.
 
@@ -403,17 +403,17 @@ Power grid
 ----------
 
 The rows are fed by Metal1 follow-pin rails 0.44 um wide, each joined by a via stack to every TopMetal1 strap it
-crosses. The TopMetal1 straps are 2.2 um wide and run north-south over the core (y 11.12 to 1,765.48 um) at a
+crosses. The TopMetal1 straps are 2.2 um wide and run north-south over the core (y 11.12 to 1,788.16 um) at a
 pitch of 100 um on each net, so a ``VDD`` and a ``VSS`` strap alternate every 50 um. ``VSS`` lies at x = 30.08 um
-and every 100 um up to 2,330.08 (24 straps), and ``VDD`` at x = 80.08 um and every 100 um up to 2,280.08 (23
-straps). ``VDD`` also has short TopMetal1 segments at x = 21.32 and 2,320.60 um, four on each, level with the
-macros. Over each macro, Metal5 straps 2.0 um wide at a 30 um pitch cross the macro's Metal4 supply pins and
+and every 100 um up to 2,330.08 (24 straps), and ``VDD`` at x = 80.08 um and every 100 um up to 2,380.08 (24
+straps). ``VDD`` also has four short TopMetal1 segments at x = 21.32 um and ``VSS`` four at x = 2,363.24 um, level
+with the macros. Over each macro, Metal5 straps 2.0 um wide at a 30 um pitch cross the macro's Metal4 supply pins and
 join the TopMetal1 straps. The TopMetal1 straps are the block's supply pins.
 
 The static drop is computed with the supplies held ideal where the chip's TopMetal2 straps cross the block's
 TopMetal1 straps. The chip's straps are taken to run east-west in ``VDD`` and ``VSS`` pairs at a 200 um pitch,
-``VDD`` at 50 um above the block's south edge and ``VSS`` 100 um above each ``VDD`` strap. That gives 216 feed
-points on each net, which ``scripts/power_sources.tcl`` writes into the ``[power]`` table of ``signoff/bpp.toml``.
+``VDD`` at 50 um above the block's south edge and ``VSS`` 100 um above each ``VDD`` strap. That gives 221 feed
+points on ``VDD`` and 220 on ``VSS``, which ``scripts/power_sources.tcl`` writes into the ``[power]`` table of ``signoff/bpp.toml``.
 The block's share of the static drop budget is 3% on each rail (36 mV at 1.2 V), and the drop of the chip's own
 grid to the crossings comes on top of it.
 
@@ -430,8 +430,8 @@ so both figures are estimates (see *Views*).
 The figures hold only for the crossings given above. If the chip's straps lie elsewhere, the feed points must be
 written again with the chip's pitch and offset and the IR check run again. As an estimate, the drop along a strap
 between two feeds grows with the square of their spacing, so the chip's straps at a 400 um pitch would give about
-four times the figure, still well inside 3%. Straps that miss the short ``VDD`` segments at x = 21.32 and 2,320.60
-um leave those segments fed only through the macro grid.
+four times the figure, still well inside 3%. Straps that miss the short segments at x = 21.32 and 2,363.24 um
+leave those segments fed only through the macro grid.
 
 Resets
 ------
@@ -539,8 +539,12 @@ drives ``A_MEN`` and ``A_WEN`` of ``u_seg0_even``, at 203.0 and 208.9 against 20
 193.3 at these pins, and the pins' own ratios of 16.0 and 15.3 make up the difference to within 0.4. No other
 SRAM input pin of release 1.3 comes within 10% of the rule by that sum. The kit's deck as shipped passes the net.
 
-The block's abstract LEF carries no antenna data for its pins, so the chip's antenna check of a net that enters
-the block must be run on the merged layout, where each input pin reaches the gate of a buffer.
+The block's abstract LEF gives each signal pin the antenna areas of the cell pins on its net inside the block,
+so that the chip's router can protect a net that enters or leaves the block: ``ANTENNAGATEAREA`` on every pin
+that reaches a gate and ``ANTENNADIFFAREA`` on every pin that reaches a driver or a diode, in um2, summed over the
+cells' LEF figures. ``make handoff`` writes them from the final database and lists them in ``bpp_antenna.txt``.
+The block's own metal between the pin and those cells is not counted, so the chip's check of such a net is
+complete only on the merged layout.
 
 The sign-off DRC of this run ran the kit's KLayout rules on the block with the SRAMs as
 black boxes and did not check density. The block holds standard-cell fill (``sg13g2_fill_*``) but no metal fill.

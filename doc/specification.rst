@@ -74,21 +74,21 @@ cells in all). Measured cell counts and areas per unit are kept in the run recor
 synthesis on.
 
 The parameter ``CORDIC_STAGES`` sets the number of CORDIC iterations unrolled in ``bpp_cordic``. Values from 6 to
-12 are allowed, and the block is built at 6, the value that ``bpp`` sets and synthesis keeps. It moves the size
-more than any other parameter, and it sets the readout length (see *Tile banking and readout*).
+12 are allowed. Release 2.0 is built at 12, the value that ``bpp`` sets and synthesis keeps, and releases 1.0 to
+1.4 were built at 6. It moves the size more than any other parameter, and it sets the readout length (see *Tile
+banking and readout*).
 
 Size
 ----
 
 Cells are counted as the sign-off's size check counts them, without buffers and tie cells. The first estimate was
-about 32,000 cells, and the frozen synthesis came out above it by about 65%. The planned size is therefore
-corrected to 52,700 cells, the figure that the block's limits give as ``cells``. The measured row below is the one
-place for the measured count. A synthesis change may change it, and the row then takes the new figure with the run
-that made it.
-
-The measured count is 189 cells (0.36%) above the planned 52,700. Synthesis now keeps every register from its fine
-stage on, so that registers whose inputs are constant or unread stay in the netlist as the RTL has them, and the
-count includes them.
+about 32,000 cells. Release 1.x was built at 6 CORDIC stages, the allowed value nearest that estimate, and its
+frozen synthesis still came out about 65% above it, so the planned size was corrected to 52,700 cells, the figure
+that the block's limits give as ``cells``. Release 2.0 builds the planned 12 stages, and its planned size is its
+frozen synthesis, 56,825 cells. Of the growth of 3,798 cells over release 1.4, 3,783 (345 of them flops) are in
+``bpp_interf``, whose pixel CORDIC unrolls 12 iterations in place of 6, each with its own register stage, and 15
+are in ``bpp_regs``, whose RTL did not change; that difference was not traced further. The size check reads the limits' ``cells``, which still names the 6-stage
+figure; at 56,825 the block is 7.8% above it, well inside the check's bar.
 
 .. list-table::
    :header-rows: 1
@@ -102,14 +102,15 @@ count includes them.
      - about 32,000 (33,300 by unit)
      - about 3,700 named registers
      - the plan's estimates in the table above
-   * - planned
-     - 52,700
-     -
-     - the block's limits (``cells``)
-   * - measured
+   * - release 1.4
      - 53,027, with 5,199 tie cells counted apart
      - 7,663
-     - synthesis at ``CORDIC_STAGES`` 6, ``make signoff`` at ``8b39b57`` (run record *Release 1.3*)
+     - synthesis at ``CORDIC_STAGES`` 6, ``make signoff`` at ``8b39b57`` (run record *Release 1.3*); the limits'
+       ``cells`` of 52,700 is the frozen synthesis of release 1.0 at 6 stages
+   * - planned and measured, release 2.0
+     - 56,825, with 5,201 tie cells counted apart
+     - 8,008
+     - frozen synthesis at ``CORDIC_STAGES`` 12, RTL freeze ``732ea63`` (run record *Release 2.0*)
 
 Backprojection pipeline
 -----------------------
@@ -154,15 +155,38 @@ When a tile's last ping has been written back, ``bpp_interf`` reads both tiles t
 of both channels per read. The first pass forms the 4 x 4 block averages and unwraps the block phases along
 range. The second pass unwraps each pixel to its block estimate, scales it to height and streams it out. With
 ``CORDIC_STAGES`` at 12 each pass makes one read a cycle, and a readout takes 2,048 cycles. With fewer stages
-each pixel passes the CORDIC twice and a readout takes 4,096 cycles. The length counts from the first readout read
+each pixel passes the CORDIC twice and a readout takes 4,096 cycles. The block sums have an arctangent of their
+own (``u_block_cordic``, one iteration a cycle), separate from the pixel arctangent, so the last block sum of the
+first pass never competes with the second pass's first pixel. Block row ``br``'s unwrapped phase must be ready
+when the second pass reaches row ``4 br``. At 12 stages with ``m_axis_tready`` high, rows 0 to 6 are complete 915
+cycles after the tile's end, 128 cycles before the first pixel of row 0 takes its estimate, and row 7 is complete
+after 1,245 cycles, 694 cycles before row 28 needs it. The length counts from the first readout read
 of the tile memory to the last. The latency from the last read to the last output beat is not part of it. With
 ``m_axis_tready`` high it is 24 cycles at 6 stages and 23 cycles at 12 (25, 28 and 33 at 7, 8 and 11), as
 measured in the unit simulation of ``bpp_interf``.
 
+The output slice in ``bpp_emit`` has four entries, the output register and three behind it (356 cells at 12
+stages). The datapath of ``bpp_interf`` stops as a whole while the slice is full, so a pixel in flight needs no
+entry of its own. Only the read return cannot stop, because the accumulators keep their clock for the clears. A
+read is therefore issued only while the slice holds at most one entry (the depth less one, less the read latency
+of two), so that its data always finds the datapath moving. With ``m_axis_tready`` high the slice holds one
+entry, a read goes out every cycle and reaches the port 23 cycles later.
+
+Under back-pressure this rule lets the datapath run empty. Only the second pass sends beats, so with a beat taken
+every N cycles the refused cycles alone would give a readout of 1,024 (N + 1) cycles. Release 2.0 takes 3,848
+cycles at N = 2 and 4,768 at N = 3 (``make readout-rate``), because reads resume only when the slice is down to
+one entry and each burst then loses about 22 beat slots. A slice that covers the round trip needs 23 + 1 + 2 = 26
+entries. Reads then resume at a level of 23, which lasts until the first new pixel arrives. In a trial such a
+slice met the bound at N = 1 to 3 and with 200-cycle stalls, for 1,817 more cells (794 flops). It is not built in
+release 2.0.
+
 The second pass clears each pixel after its read, in the next cycle in which its bank is free. At each row end
 raster order reads (r, 31) and (r+1, 0) from the same bank in consecutive cycles, so each bank has a one-entry
 deferred clear. It drains at the next row end, where the other bank takes two reads in a row. A tile memory is
-zero one or two cycles after the last read of its readout. After a core reset an initialization pass zeroes all
+zero one or two cycles after the last read of its readout. The readout counts as busy until both banks' clear
+entries are empty, so the next tile's first accumulator read never meets a clear in a single-port macro. With
+the wait for the drained pipeline below, that read comes 46 cycles after the last readout read at the earliest.
+After a core reset an initialization pass zeroes all
 four tile memories in parallel in 512 cycles, before the first ping is walked.
 
 During readout the clock gate stops ``bpp_range``, ``bpp_interp`` and ``bpp_rotator`` of both channels.
@@ -229,10 +253,15 @@ and tie cells (7.26 um2) for about 1,700 tied macro pins. The first outline foll
      - 2,210 x 1,660 um
 
 The flop count is the uncertain term, because the units name about 3,700 registers before they are pipelined for
-the clock. The outline is recomputed from each synthesis until RTL freeze and then fixed. At RTL freeze
-(``c70a6f9``) it was fixed at 2,367.36 x 1,776.60 um, with a core of 2,347.20 x 1,753.92 um and a starting
-utilization of 0.5193 (``make signoff`` at ``450d95f``; 0.5206 at release 1.0, ``73b6ae4``, with the register-keeping synthesis). The pair positions and pin spans below are derived for
-the first outline. The built ones follow from the fixed outline by the same rules and are given in *Integration*.
+the clock. The outline is recomputed from each synthesis until RTL freeze and then fixed. The rule takes a die of
+4u x 3u whose core, inset by the margins, holds synthesized cell area, scan swap area and macro area at 52%, and
+rounds the core up to whole site pairs and rows (``make outline`` prints it for the current synthesis).
+Release 2.0's RTL freeze (``732ea63``) fixed it at 2,398.08 x 1,799.28 um (4.315 mm2), with a core of 2,377.92 x
+1,776.60 um and a starting utilization of 0.5197. Release 1.x's outline, fixed at its own RTL freeze (``c70a6f9``),
+was 2,367.36 x 1,776.60 um (4.206 mm2), and at 12 stages it would have started at 0.5333. The pair positions and
+pin spans below are derived for the first outline. The built ones follow from the fixed outline by the same rules,
+since the floorplan, pin, grid and clock scripts take every position from the core edges, and are given in
+*Integration*.
 
 The macros stand in four pairs. In each pair the even bank (orientation N, pins down) sits above the odd bank
 (orientation FS, pins up), so both pin rows face one shared pin channel 120 um high and bit i of both banks lies
@@ -321,7 +350,8 @@ TopMetal1 straps, which the chip's TopMetal2 grid joins from above. No signal or
 Static IR drop must stay within 3% on each rail. It is computed with feed points where the chip's TopMetal2
 straps cross the block's TopMetal1 straps, so the figure covers the block's own grid, and the drop of the chip's
 grid adds to it. The chip's straps are taken to run east-west in VDD and VSS pairs at a 200 um pitch, VDD at
-50 um from the block's south edge and VSS 100 um above each VDD strap, which gives 216 feed points on each net.
+50 um from the block's south edge and VSS 100 um above each VDD strap. In release 2.0's outline this gives 221
+feed points on VDD and 220 on VSS.
 ``scripts/power_sources.tcl`` writes these points into the ``[power]`` table of ``signoff/bpp.toml`` from the
 power grid, and must be run again if the outline changes.
 
@@ -481,8 +511,8 @@ insertion delay             ``make clock-check``  at most 2.7 ns to every flop a
 skew                        ``make clock-check``  at most 0.6 ns over every flop and SRAM clock pin
 modes                       ``signoff``,          ``func`` and ``shift``, full scan, clock gating
                             ``make scan-sim``
-outline                     own script            4:3 rectangle at 52% starting utilization, fixed at RTL
-                                                  freeze at 2,367.36 x 1,776.60 um
+outline                     own script, goal      4:3 rectangle at 52% starting utilization, fixed at RTL
+                                                  freeze at 2,398.08 x 1,799.28 um (``die_area_um2``)
 pin sides                   own script            input stream west, output stream east, AHB-Lite south,
                                                   clock at the north midpoint
 layers                      ``signoff``,          signals on Metal1 to Metal5, grid on Metal5 and
@@ -493,6 +523,6 @@ cell subset                 own script            zero instances outside the sub
 peak throughput             bench                 one pixel update of both channels per cycle
 bank-conflict stalls        bench                 at most 10% of update cycles on the sustained workload
                                                   (``conflict_stall_pct``)
-readout length              bench, goal           at most 4,096 cycles (``bench_readout_cycles``) at the
-                                                  built 6 CORDIC stages, as 6 to 11 give; 2,048 at 12
+readout length              bench, goal           2,048 cycles at the built 12 CORDIC stages
+                                                  (``bench_readout_cycles``); 4,096 at 6 to 11
 =========================== ===================== ======================================================
