@@ -8,7 +8,8 @@ The plan was then fixed, and the *Specification* describes the fixed plan. A lat
 reviewed in the same way, and its findings are added below. R14 to R19 were found later by reading the plan and the
 requirements again, R20 to R26 by reading the results of the first whole sign-off run, R27 by the bench test of requests that meet,
 R28 by reading the clock slew of release 1.2, R29 by timing release 1.2's Liberty models against the block
-without a port driver, and R30 by the stricter antenna deck on release 1.3's GDS.
+without a port driver, R30 by the stricter antenna deck on release 1.3's GDS, and R31 by the first sign-off of
+release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -264,6 +265,16 @@ without a port driver, and R30 by the stricter antenna deck on release 1.3's GDS
        checker's figures and places a diode against every pin within 2% of the rule. On release 1.3's database
        it found those two pins, at 202.7 and 208.5, and none after their diodes were routed.
      - ``make antenna-strict``, ``make antenna-strict-fails``, both in ``make signoff``; run record *Release 1.4*
+   * - R31
+     - In release 2.0's layout the tree builder gave the root buffer of the north-east band's register tree
+       (``clkbuf_0_clock_tap_north_east_band_net_regs``) 16 loads, where the Liberty default fanout limit that
+       sign-off holds on every net is 8. The ``electrical`` check failed on that one pin in every mode and
+       corner.
+     - medium
+     - A stage after the SRAM pin antenna stage (``flow/fanout_eco.tcl``) copies every driver over the limit,
+       splits its loads by position among the copies, and routes the changed nets and the trunk and H-tree nets
+       again.
+     - ``electrical`` check of ``signoff``; run record *Release 2.0*
 
 The budget review also worked through the checks below and found no fault in them. It noted that the 2.7 ns
 insertion cap holds only with trunk buffers about 300 um or more apart, which the plan requires.
