@@ -1,5 +1,5 @@
-# a 300 um halo reaches the middle band at the inner west clusters
+# a 400 um halo reaches the spare clusters in the middle band
 source $::env(FLOW_DIR)/common.tcl
 read_db $::env(IN_ODB)
-set macro_halo 300.0
+set macro_halo 400.0
 source $::env(FLOW_DIR)/spare_cells.tcl
