@@ -5,9 +5,8 @@ Integration
 instance is a flat layout with eight SRAM macros, signal pins on Metal3 and Metal4 at the outline, and its supply
 on TopMetal1 straps that the chip's TopMetal2 grid joins from above. This chapter gives what the top level needs
 to place, connect, time and check the block. Unless a figure names another run, it comes from ``make signoff``
-at ``2705c87`` (run record *Release 1.4*), the released database, which sign-off passes, and its views. Release
-1.4 differs from release 1.3 (``make signoff`` at ``8b39b57``) only by two antenna diodes placed after the ECO and the nets routed again with them.
-Where a figure below names release 1.3's run, release 1.4's run gave the same figure.
+at ``732ea63`` (run record *Release 2.0*), the released database, and its views. Release 2.0 is built at 12
+CORDIC stages in a larger outline than release 1.4, so every position, clock and power figure below is its own.
 
 Views
 -----
@@ -31,7 +30,8 @@ mode's constraints.
    * - abstract
      - ``bpp.lef``
      - ``write_abstract_lef -bloat_occupied_layers``: outline, signal pins, ``VDD`` and ``VSS`` on TopMetal1,
-       and an obstruction over the whole outline on Metal1 to TopMetal1
+       and an obstruction over the whole outline on Metal1 to TopMetal1; each signal pin then takes
+       ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA`` from the cells on its net (see *Antennas and density*)
    * - Liberty
      - ``bpp_func_slow.lib``, ``bpp_func_typ.lib``, ``bpp_func_fast.lib``, ``bpp_shift_slow.lib``,
        ``bpp_shift_typ.lib``, ``bpp_shift_fast.lib``
@@ -77,9 +77,9 @@ every data input, read the input hold of ``m_axis_tready`` 0.053 ns lower at the
 at the fast corner than the block without a driver (design review R29). An input arc of the models therefore
 starts at the pin with an ideal transition, and the arcs are single values, not tables of transition: the top adds
 its own driver and wire, and a slower edge at the pin than an ideal one slows the block's port buffer a little,
-which costs setup and helps hold. The views of this release were written so at ``2705c87``; both damaged copies
+which costs setup and helps hold. The views of release 2.0 were written so at ``a4f4eb5``; both damaged copies
 failed, and every model agreed with the routed block, 174 figures in all: the input setup and hold figures to
-within 0.0001 ns and the clock-to-output delays to 0.0013 ns. A top level should keep some setup margin on the block's
+within 0.0001 ns and the clock-to-output delays to 0.0011 ns. A top level should keep some setup margin on the block's
 inputs for the transition that its drivers give.
 
 Some figures rest on typical-only or abstract SRAM models and are estimates.
@@ -90,10 +90,10 @@ Some figures rest on typical-only or abstract SRAM models and are estimates.
 
    * - figure
      - model it rests on
-   * - power, 103.9 mW (estimate)
+   * - power, 112.6 mW (estimate)
      - the typical corner alone, activity of the bench run ``test=workload`` simulated without cell delays (no
-       glitch power), and the SRAM power of the kit's typical SRAM Liberty (37.7 mW of the total)
-   * - static IR drop, 0.12% and 0.14% (estimate)
+       glitch power), and the SRAM power of the kit's typical SRAM Liberty (42.8 mW of the total)
+   * - static IR drop, 0.14% on each rail (estimate)
      - the power above, with each SRAM's current at its Metal4 supply pins, since the abstract SRAM view has no
        internal grid
    * - clock slew limit of 150 ps
@@ -207,7 +207,7 @@ has a tree of its own.
 The stream neighbours run on ``core_clk`` and exchange data with the block synchronously, so their interface
 registers must be clocked at the block's insertion delay. The port budgets count from the mean clock arrival over
 the clock's registers (the mean column), so the clock at the neighbours' interface registers must arrive later than
-the clock at the block's ``clk`` pin by that mean, at every corner. The port registers lay within 0.113 ns of that
+the clock at the block's ``clk`` pin by that mean, at every corner. The port registers lay within 0.054 ns of that
 mean at the slow corner (limit 0.5 ns). The insertion delay to every flop and
 SRAM clock pin is capped at 2.7 ns at the slow corner with OCV (``make clock-check``), and the neighbours' designs
 assume that cap. The skew with the OCV spread is limited to 0.6 ns. Both limits are met in this run, as the table
@@ -215,8 +215,7 @@ shows.
 
 The table is the one place for these figures, which change with every routed build. Delays are in ns from the clock
 port to the clock pins of the flops and SRAM macros, on parasitics extracted from the routed database of
-``make signoff`` at ``8b39b57``, with a ``sg13g2_buf_4`` driving the port; ``make clock-figures`` on release 1.4's
-database gave the same figures. Least is the earliest arrival of the
+``make signoff`` at ``732ea63``, with a ``sg13g2_buf_4`` driving the port. Least is the earliest arrival of the
 early analysis and greatest the latest of the late analysis. With OCV means the SDC's 5% derate. Skew is the
 greatest less the least with OCV. The slow and fast rows with OCV are the ``final_clock_*.txt`` reports of that run
 (``flow/report_cts.tcl``). The typical rows, and every figure without OCV, are from ``make clock-figures``, the
@@ -239,65 +238,65 @@ driver on the clock port and no OCV. The models of ``shift`` give the same clock
      - Liberty
    * - ``core_clk``
      - slow
-     - 1.740
-     - 2.183
-     - 0.443
-     - 1.832
-     - 2.079
-     - 2.003
-     - 1.737 to 1.979
+     - 1.829
+     - 2.301
+     - 0.472
+     - 1.925
+     - 2.191
+     - 2.104
+     - 1.829 to 2.090
 
    * - ``core_clk``
      - typical
-     - 1.130
-     - 1.436
-     - 0.306
-     - 1.189
-     - 1.367
-     - 1.290
-     - 1.132 to 1.307
+     - 1.188
+     - 1.525
+     - 0.337
+     - 1.250
+     - 1.452
+     - 1.354
+     - 1.191 to 1.390
 
    * - ``core_clk``
      - fast
-     - 0.797
-     - 1.030
-     - 0.233
-     - 0.839
-     - 0.981
-     - 0.897
-     - 0.804 to 0.944
+     - 0.834
+     - 1.103
+     - 0.269
+     - 0.879
+     - 1.051
+     - 0.941
+     - 0.844 to 1.014
 
    * - ``fabric_clk``
      - slow
-     - 0.566
-     - 0.764
-     - 0.198
-     - 0.596
-     - 0.728
-     - 0.683
-     - 0.437 to 0.560
+     - 0.604
+     - 0.808
+     - 0.204
+     - 0.636
+     - 0.770
+     - 0.720
+     - 0.457 to 0.582
 
    * - ``fabric_clk``
      - typical
-     - 0.365
-     - 0.499
-     - 0.134
-     - 0.386
-     - 0.476
-     - 0.437
-     - 0.285 to 0.369
+     - 0.391
+     - 0.528
+     - 0.137
+     - 0.412
+     - 0.503
+     - 0.459
+     - 0.300 to 0.385
 
    * - ``fabric_clk``
      - fast
-     - 0.250
-     - 0.342
-     - 0.092
-     - 0.263
-     - 0.326
-     - 0.295
-     - 0.203 to 0.261
+     - 0.268
+     - 0.363
+     - 0.095
+     - 0.281
+     - 0.345
+     - 0.310
+     - 0.214 to 0.273
 
-The Liberty figures lie below those without OCV, by up to 0.10 ns on ``core_clk`` and 0.17 ns on ``fabric_clk`` at
+The Liberty figures lie below those without OCV, by up to 0.10 ns on ``core_clk`` and 0.19 ns on ``fabric_clk`` at
 the slow corner, because the model has no driver on any port. A chip that drives ``clk`` more weakly than a
 ``sg13g2_buf_4`` into 20 fF adds the difference to every figure.
 
@@ -393,11 +392,10 @@ Setup uncertainty is 3% of the period (0.255 ns on ``core_clk``, 0.6 ns on ``fab
 hold uncertainty 0.05 ns. ``m_axis_tready`` has no pin register, because it drives the load enable of the output
 skid buffer. ``hresetn`` is released synchronously to ``hclk`` and takes the AHB-Lite input budget, with recovery
 and removal timed to its registers. The sign-off of this run met setup and hold at every port, mode and corner.
-Among the paths that its timing reports list, the closest at a port are the input hold of ``hresetn``
-(+0.106 ns, fast, ``func``), the input hold of ``ahb_hwdata[23]`` (+0.110 ns, fast, ``shift``), the output hold of
-``ahb_hrdata[0]`` (+0.125 ns, fast, ``func``) and the output setup of ``s_axis_tready`` (+3.471 ns, fast,
-``func``). The reports list the worst paths of each group, so output
-setup at the slow corner, which lies behind register paths, was not read.
+Among the paths that its timing reports list, the closest at a port are the input hold of ``ahb_haddr[4]``
+(+0.136 ns, fast, both modes), the input hold of ``hresetn`` (+0.349 ns, fast, ``func``) and the output setup of
+``s_axis_tready`` (+3.502 ns, fast, ``func``). The reports list the worst paths of each group, so output hold and
+output setup at the slow corner, which lie behind register paths, were not read.
 
 Power grid
 ----------
@@ -420,12 +418,12 @@ grid to the crossings comes on top of it.
 ============ ============ ======== ===================================================================
 rail         drop         limit    worst point
 ============ ============ ======== ===================================================================
-``VDD``      0.12% 1.4 mV 3%       ``clkbuf_1_1_0_clock_tap_south_west_band_net_regs``, (438.96, 740.37)
-``VSS``      0.14% 1.6 mV 3%       ``clkbuf_3_4_0_clock_tap_south_east_column_net_regs``, (1,486.80,
-                                   479.67)
+``VDD``      0.14% 1.7 mV 3%       ``clkbuf_4_6_0_clock_tap_south_east_column_net_regs``, (1,527.12,
+                                   317.01)
+``VSS``      0.14% 1.7 mV 3%       ``hold12911``, (1,900.52, 1,561.35)
 ============ ============ ======== ===================================================================
 
-The load is the 103.9 mW of the bench run ``test=workload`` (518 us simulated) in ``func`` at the typical corner,
+The load is the 112.6 mW of the bench run ``test=workload`` (483 us simulated) in ``func`` at the typical corner,
 so both figures are estimates (see *Views*).
 The figures hold only for the crossings given above. If the chip's straps lie elsewhere, the feed points must be
 written again with the chip's pitch and offset and the IR check run again. As an estimate, the drop along a strap
@@ -468,7 +466,7 @@ Test mode and scan chains
 scan outputs, which are held low while it is 0. ``scan_en`` is 1 during shift and opens every clock gate. Neither
 has a pin register. The tester drives ``clk`` and ``hclk`` at 50 ns (20 MHz) in shift.
 
-Every flop is a scan flop (``sg13g2_sdfrbpq_*``), 7,663 in eight chains from ``scan_in[i]`` to ``scan_out[i]``.
+Every flop is a scan flop (``sg13g2_sdfrbpq_*``), 8,008 in eight chains from ``scan_in[i]`` to ``scan_out[i]``.
 No chain mixes the two clocks, and no chain ends on the first stage of a synchronizer. The ``hclk`` registers
 always form chain 2, so ``scan_in[2]`` and ``scan_out[2]`` are timed on ``fabric_clk`` in ``shift``, and the other
 chains take the remaining ports from west to east. The chains are stitched after global placement, by location, so
@@ -486,13 +484,13 @@ their order changes with every placement and the tester's patterns must come fro
    * - 2
      - ``hclk``
      - 86
-     - ``make signoff`` at ``8b39b57``
+     - ``make signoff`` at ``732ea63``
    * - 0, 1 and 3 to 7
      - ``clk``
-     - 1,082 or 1,083
-     - ``make signoff`` at ``8b39b57``
+     - 1,131 or 1,132
+     - ``make signoff`` at ``732ea63``
 
-A load of the longest chain takes 1,083 shift cycles, 54.2 us at 20 MHz. ``make scan-sim`` shifted every chain of
+A load of the longest chain takes 1,132 shift cycles, 56.6 us at 20 MHz. ``make scan-sim`` shifted every chain of
 the final netlist of this run with a capture pulse between two loads and found no mismatch. Only shift is timed.
 Capture, with ``scan_en`` at 0 and ``test_mode`` at 1, has no SDC of its own. Each scan port has a
 ``sg13g2_dlygate4sd3_1`` delay cell behind its port buffer, so that the paths from and to the scan ports meet hold
@@ -521,16 +519,17 @@ Antennas and density
 
 The block's flow repairs antennas with ``sg13g2_antennanp`` diodes at global routing and again in the ECO, which
 checks the antennas of its own routes, places a diode beside each gate over the ratio, legalizes it with every
-other cell locked and routes the diode's net and its neighbours' nets again. The final database of release 1.4
-holds 68 diodes: 55 from global routing, 11 from the first ECO round (9 and then 2 in its two antenna passes), none
-from the second, and 2 from the SRAM pin stage below. The sign-off's antenna check found no net over the kit's
+other cell locked and routes the diode's net and its neighbours' nets again. The final database of release 2.0
+holds 63 diodes: 50 from global routing, 12 from the first ECO round (11 and then 1 in its two antenna passes), none
+from the second, and 1 from the SRAM pin stage below. The sign-off's antenna check found no net over the kit's
 antenna rules.
 
 The router's antenna checker, which the flow and the sign-off use, leaves out the metal inside a macro between its
 pin and its gates. The SRAM LEFs give it as each input pin's own cumulative ratio (``ANTENNAMAXAREACAR``, 3.2 to
 82.4). A stage after the ECO (``flow/macro_antenna_eco.tcl``) adds that ratio to the checker's figures for every SRAM
-input pin and places a diode against each pin that comes within 2% of the rule. In release 1.4 it placed two,
-on ``net12412`` at ``A_MEN`` and ``A_WEN`` of ``u_seg0_even``, and its second pass found no pin within 2%.
+input pin and places a diode against each pin that comes within 2% of the rule. In release 2.0 it placed one,
+on ``net13208`` at ``A_ADDR[4]`` of ``u_seg1_odd`` (198.5 of 200), and its second pass found no pin within 2%.
+Release 1.4's stage placed two, at ``A_MEN`` and ``A_WEN`` of ``u_seg0_even``.
 
 ``make antenna-strict`` runs the kit's antenna deck on the hand-off GDS with each layer's ratio taken on the metal
 joined up to that layer, so that a diode or a driver that the net reaches only through a higher metal does not
@@ -538,13 +537,19 @@ protect the gate, and the SRAMs' own metal counts. On release 1.3's GDS it finds
 drives ``A_MEN`` and ``A_WEN`` of ``u_seg0_even``, at 203.0 and 208.9 against 200. The checker gives 186.7 and
 193.3 at these pins, and the pins' own ratios of 16.0 and 15.3 make up the difference to within 0.4. No other
 SRAM input pin of release 1.3 comes within 10% of the rule by that sum. The kit's deck as shipped passes the net.
+On release 2.0's GDS the stricter deck finds no violation, and fails with 111 violations on a copy without the
+diodes (``make antenna-strict-fails``).
 
 The block's abstract LEF gives each signal pin the antenna areas of the cell pins on its net inside the block,
 so that the chip's router can protect a net that enters or leaves the block: ``ANTENNAGATEAREA`` on every pin
 that reaches a gate and ``ANTENNADIFFAREA`` on every pin that reaches a driver or a diode, in um2, summed over the
 cells' LEF figures. ``make handoff`` writes them from the final database and lists them in ``bpp_antenna.txt``.
-The block's own metal between the pin and those cells is not counted, so the chip's check of such a net is
-complete only on the merged layout.
+In release 2.0, 133 of the 141 inputs take a gate area: 0.3146 um2 where the pin drives its ``sg13g2_buf_4`` port
+buffer (52 pins), 0.1092 um2 where hold repair put a ``sg13g2_dlygate4sd3_1`` ahead of the port buffer (79 pins:
+``ahb_hwdata`` and 46 of the ``s_axis_tdata`` pins), 1.4508 um2 on ``clk`` and 2.9016 um2 on ``hclk``. The eight
+unread AHB-Lite inputs take none. Every one of the 78 outputs takes 1.4136 um2 of diffusion, the output of its
+port buffer. The block's own metal between the pin and those cells is not counted, so the chip's check of such a
+net is complete only on the merged layout.
 
 The sign-off DRC of this run ran the kit's KLayout rules on the block with the SRAMs as
 black boxes and did not check density. The block holds standard-cell fill (``sg13g2_fill_*``) but no metal fill.

@@ -487,8 +487,9 @@ the performance counters over AHB-Lite, checks them against the reference model'
 and ``FIGURE readout_cycles`` (first to last readout read of a tile). The project's own scripts measure what the
 command does not: insertion delay and skew to every flop and SRAM clock pin (``make clock-check``), utilization
 against the outline, pin sides and macro orientation, the cell-list check, chain continuity by a scan shift
-simulation through every chain (``make scan-sim``), and a four-state simulation in Icarus in which no control
-output is unknown after reset.
+simulation through every chain (``make scan-sim``), a four-state simulation in Icarus in which no control
+output is unknown after reset, and the readout length with a sink that takes a beat every 1, 2 or 3 cycles
+(``make readout-rate``).
 
 CI runs the lock, design and bench checks of ``signoff`` and the flow through global placement on every landing.
 The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro placement or an
@@ -525,4 +526,7 @@ bank-conflict stalls        bench                 at most 10% of update cycles o
                                                   (``conflict_stall_pct``)
 readout length              bench, goal           2,048 cycles at the built 12 CORDIC stages
                                                   (``bench_readout_cycles``); 4,096 at 6 to 11
+readout under back-pressure ``make readout-rate`` at most 1,024 (N + 1) cycles with a beat taken every N
+                                                  cycles, only the refused cycles added; not met at N = 2
+                                                  and 3 in release 2.0
 =========================== ===================== ======================================================

@@ -177,9 +177,41 @@ uncertainty, placement parasitics and ideal clocks, except in the routed row. Ar
      - 0 (router), DRC pass
      - 1,137,340
      - *Release 1.4*
+   * - release 2.0, ``CORDIC_STAGES`` 12, new outline
+     - ``732ea63``
+     - detailed placement
+     - +0.119
+     - 0.0
+     - -0.354
+     - not routed
+     - not routed
+     - 1,032,640
+     - *Release 2.0*
+   * - release 2.0, ``make signoff`` from a clean clone; ``electrical`` failed on one clock buffer's fanout
+     - ``732ea63``
+     - GDS, views, whole sign-off
+     - +0.108 (sign-off, all corners)
+     - 0.0
+     - +0.101 (fast)
+     - 0
+     - 0 (router), DRC pass
+     - 1,202,182
+     - *Release 2.0*
+   * - release 2.0, ``make signoff`` with the fanout stage, on the first run's databases up to it
+     - ``a4f4eb5``
+     - GDS, views, whole sign-off
+     - +0.108 (sign-off, all corners)
+     - 0.0
+     - +0.088 (fast)
+     - 0
+     - 0 (router), DRC pass
+     - 1,202,227
+     - *Release 2.0*
 
 The first three rows were run in a working tree whose flow scripts were ahead of the named commit. The fourth row
 was run by the test command on a clean clone of ``89da436`` and repeated exactly on ``2de345d``. The last row
 is the routed database built at ``4b0964e``, timed by ``signoff run --only timing``. Before the routed row, hold
 is before any hold repair, so it is mostly the SRAM input budget. The full pass row is the whole ``make signoff``
 run; its cell area is the standard-cell area of the final layout as the sign-off command reports it.
+The release 2.0 placement row was run in a working tree equal to ``732ea63`` but for a comment in
+``flow/settings.tcl``.
