@@ -364,7 +364,9 @@ second cycle in both passes, and ``READOUT_CYCLES`` is 4,096. ``READOUT_CYCLES``
 first read to the last cycle of the last read's slot. The last output beat follows the last read after the
 pipeline latency given in the specification. While ``m_axis_tready`` is low the second pass stops issuing
 reads once its output buffer cannot take the pixels in flight, and ``READOUT_CYCLES`` grows by the cycles lost.
-No pixel is lost or sent twice.
+Release 2.0 does not yet meet this under steady back-pressure: with a beat taken every 2 or 3 cycles it reads
+3,848 or 4,768 where the refused cycles give 3,072 or 4,096 (*Specification*, section *Tile banking and
+readout*). No pixel is lost or sent twice.
 
 Register interface
 ------------------
