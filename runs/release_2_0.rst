@@ -37,7 +37,8 @@ at 12 it unrolls all twelve, each with its own register stage, which adds 345 fl
 iterations. The 15 cells of ``bpp_regs``, whose RTL did not change, were not traced further.
 
 The outline rule takes a 4u x 3u die whose core, inset by the margins, holds synthesized cell area, scan swap area
-and macro area at 52%, with the core rounded up to whole site pairs and rows. ``make outline`` on this synthesis::
+and macro area at 52%, with the core rounded up to whole site pairs and rows. ``make outline``'s script on this
+synthesis, run while the settings still held release 1.x's outline::
 
     synthesized cell area        876396.4 um2
     scan swap area               116237.7 um2
@@ -294,6 +295,15 @@ wire length                 3.13 m                  3.22 m
 
 The abstract check's and the clock figures' results are in the own checks above and in the integration notes.
 The commands of ``make picture-routed`` drew the picture above from the second run's final database.
+
+Release check
+-------------
+
+``signoff run signoff/bpp.toml --release -j 8``, at ``c3990d1`` on the second run's build with its record
+committed, took 35 minutes and ended::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bpp: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Left unchecked
 --------------
