@@ -22,8 +22,8 @@ set flop_pattern {^sg13g2_dfrbpq?_[0-9]+$}
 # floorplan
 set target_utilization 0.52
 # outline at RTL freeze: 4:3 with the core at the utilization target for the frozen synthesis
-set die_width_um 2398.08
-set die_height_um 1799.28
+set die_width_um 2430.72
+set die_height_um 1825.74
 # margins on the site and row grids, so that the die's midpoint lies on a Metal4 track
 set core_margin_x 10.08
 set core_margin_y 11.34
@@ -72,7 +72,7 @@ set scan_port_delay sg13g2_dlygate4sd3_1
 set timing_derate 0.05
 
 # spare cells
-# 0.5% of the 56,825 synthesized cells is 284 spares; 15 clusters of 18 gates give 270 (0.48%): the centre one and
+# 0.5% of the 58,642 synthesized cells is 293 spares; 15 clusters of 18 gates give 270 (0.46%): the centre one and
 # 4, 4, 3 and 3 along the west, east, south and north arms at the pitch below. Every kind takes drive 2, the only
 # drive that the subset keeps for and2, or2 and mux2.
 set spare_kinds {nand2 sg13g2_nand2_2 4 nor2 sg13g2_nor2_2 4 and2 sg13g2_and2_2 2 or2 sg13g2_or2_2 2

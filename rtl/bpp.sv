@@ -566,14 +566,20 @@ module bpp #(
   );
 
   // interferometry readout and output stream
-  logic [2:0]  output_level;
+  // the slice holds every pixel of a read-to-beat round trip, 23 cycles at 12 stages, above the level
+  // at which reads stop, so that a sink that returns after a long stall finds no bubble
+  localparam int OUTPUT_DEPTH = 26;
+  localparam int LEVEL_BITS   = $clog2(OUTPUT_DEPTH + 1);
+
+  logic [LEVEL_BITS-1:0] output_level;
   logic        pixel_valid;
   logic [31:0] pixel_data;
   logic        pixel_user;
   logic        pixel_last;
 
   bpp_interf #(
-    .CORDIC_STAGES(CORDIC_STAGES)
+    .CORDIC_STAGES(CORDIC_STAGES),
+    .OUTPUT_DEPTH (OUTPUT_DEPTH)
   ) u_interf (
     .clk            (clk),
     .rst_n          (core_rst_n),
@@ -600,7 +606,9 @@ module bpp #(
     .pixel_last     (pixel_last)
   );
 
-  bpp_emit u_emit (
+  bpp_emit #(
+    .DEPTH(OUTPUT_DEPTH)
+  ) u_emit (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_enable  (scan_en),

@@ -1,5 +1,6 @@
 module bpp_emit #(
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  parameter int LEVEL_BITS = $clog2(DEPTH + 1)
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -8,7 +9,7 @@ module bpp_emit #(
   input  logic [31:0] in_data,
   input  logic        in_user,
   input  logic        in_last,
-  output logic [2:0]  level,
+  output logic [LEVEL_BITS-1:0] level,
   output logic [31:0] m_axis_tdata,
   output logic        m_axis_tvalid,
   input  logic        m_axis_tready,
@@ -20,7 +21,7 @@ module bpp_emit #(
 
   logic [ENTRIES-1:0] write_select;
   logic [ENTRIES-1:0] read_select;
-  logic [2:0]         store_count;
+  logic [LEVEL_BITS-1:0] store_count;
   logic [33:0]        store_data [ENTRIES];
   logic [33:0]        store_head;
   logic [33:0]        in_word;
@@ -32,9 +33,9 @@ module bpp_emit #(
   logic               push;
 
   assign in_word     = {in_user, in_last, in_data};
-  assign store_empty = (store_count == 3'd0);
-  assign level       = store_count + {2'b00, m_axis_tvalid};
-  assign in_ready    = (level < 3'(DEPTH));
+  assign store_empty = (store_count == '0);
+  assign level       = store_count + LEVEL_BITS'(m_axis_tvalid);
+  assign in_ready    = (level < LEVEL_BITS'(DEPTH));
   assign accept      = in_valid & in_ready;
 
   // the port ready is the load enable of the output register
@@ -78,7 +79,7 @@ module bpp_emit #(
     if (!rst_n) begin
       write_select <= ENTRIES'(1);
       read_select  <= ENTRIES'(1);
-      store_count  <= 3'd0;
+      store_count  <= '0;
     end else begin
       if (push) begin
         write_select <= {write_select[ENTRIES-2:0], write_select[ENTRIES-1]};
@@ -86,7 +87,7 @@ module bpp_emit #(
       if (pop) begin
         read_select <= {read_select[ENTRIES-2:0], read_select[ENTRIES-1]};
       end
-      store_count <= store_count + {2'b00, push} - {2'b00, pop};
+      store_count <= store_count + LEVEL_BITS'(push) - LEVEL_BITS'(pop);
     end
   end
 

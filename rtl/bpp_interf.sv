@@ -1,7 +1,8 @@
 module bpp_interf #(
   parameter int CORDIC_STAGES   = 12,
   parameter int READOUT_LATENCY = 2,
-  parameter int OUTPUT_DEPTH    = 4
+  parameter int OUTPUT_DEPTH    = 4,
+  parameter int LEVEL_BITS      = $clog2(OUTPUT_DEPTH + 1)
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -28,7 +29,7 @@ module bpp_interf #(
   input  logic [511:0] cfg_coef,
 
   // output slice
-  input  logic [2:0]   output_level,
+  input  logic [LEVEL_BITS-1:0] output_level,
   output logic         pixel_valid,
   output logic [31:0]  pixel_data,
   output logic         pixel_user,
@@ -45,7 +46,7 @@ module bpp_interf #(
   logic busy_clk;
   logic pipe_clk;
 
-  assign advance   = (output_level < 3'(OUTPUT_DEPTH));
+  assign advance   = (output_level < LEVEL_BITS'(OUTPUT_DEPTH));
   assign pipe_tick = active & advance;
 
   // read control runs for the whole readout; the datapath stops while the output slice is full
@@ -79,7 +80,7 @@ module bpp_interf #(
   logic        clears_done;
 
   // a read is made only when the slice is sure to keep the datapath moving until its data has arrived
-  assign level_ok    = (output_level <= 3'(OUTPUT_DEPTH - 1 - READOUT_LATENCY));
+  assign level_ok    = (output_level <= LEVEL_BITS'(OUTPUT_DEPTH - 1 - READOUT_LATENCY));
   assign phase_ok    = ~HALF_RATE | ~pipe_phase;
   assign read_now    = reading & level_ok & phase_ok;
   assign last_read   = read_now & read_pass & (read_pixel == 10'd1023);
