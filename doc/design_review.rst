@@ -296,7 +296,7 @@ Release 2.0
 
 Release 2.0 builds the planned 12 CORDIC stages, so that a readout makes one read a cycle in both passes. The
 change was reviewed in the same way, and its findings form a series of their own, numbered R14 to R17 as the
-review numbered them.
+review numbered them. Release 2.1 changes only the output slice, to close R14.
 
 .. list-table::
    :header-rows: 1
@@ -312,14 +312,16 @@ review numbered them.
        beat a cycle, because a read takes about 20 cycles to reach the slice.
      - high
      - The datapath of ``bpp_interf`` stops as a whole while the slice is full, so no pixel in flight needs an
-       entry. Four entries (the output register, two for the read latency and one for the pixel that enters
-       as the level is sampled) give one beat a cycle with ``m_axis_tready`` high: 2,048 cycles, 23 cycles from
-       read to beat. With a sink that takes a beat every N cycles the readout is longer than the cycles that
-       the sink refuses: 3,848 cycles at N = 2 and 4,768 at N = 3, against 3,072 and 4,096 (only the second
-       pass sends beats). Reads wait until the slice holds at most one entry, so under back-pressure the
-       datapath empties and each burst loses about 22 beat slots. Open, see *Specification*, section *Tile
-       banking and readout*.
-     - bench (2,048 with ``m_axis_tready`` high, every tile); ``make readout-rate``, which fails at N = 2 and 3
+       entry. Release 2.0's four entries gave one beat a cycle with ``m_axis_tready`` high (2,048 cycles, 23
+       from read to beat), but reads waited until the slice held one entry, so under back-pressure the
+       datapath emptied: 3,848 cycles at a beat every 2 cycles and 4,768 at 3, against the 3,072 and 4,096
+       that the refused cycles give (only the second pass sends beats). Fixed in release 2.1. The slice covers
+       the round trip with 23 + 1 + 2 = 26 entries and reads resume at a level of 23: 2,048, 3,038 and 4,020
+       cycles at N = 1, 2 and 3, for 1,817 cells more. The review's 2,048 x N assumed that the first pass
+       slows too, and it never does.
+     - bench (2,048 with ``m_axis_tready`` high, every tile); ``make readout-rate`` (N = 1 to 3, bound
+       1,024 (N + 1)), which failed on release 2.0 at N = 2 and 3 and fails on a build at 6 stages
+       (``make readout-rate-fails``)
    * - R15
      - With one arctangent, block (7, 7)'s sum competes with pixel (0, 0) of the second pass for a slot.
      - medium
@@ -339,6 +341,7 @@ review numbered them.
    * - R17
      - At 12 stages the outline fixed for release 1.x would start at a utilization of 0.533, above the 52% target.
      - medium
-     - The outline was derived again at release 2.0's RTL freeze (``732ea63``) by the same rule: 2,398.08 x
-       1,799.28 um, starting utilization 0.5197.
+     - The outline was derived again at release 2.0's RTL freeze (``732ea63``) by the same rule, 2,398.08 x
+       1,799.28 um at a starting utilization of 0.5197, and again at release 2.1's (``a432551``), 2,430.72 x
+       1,825.74 um at 0.5190.
      - ``make outline``, ``make check-floorplan``, the goal ``die_area_um2``

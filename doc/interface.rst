@@ -363,10 +363,10 @@ With ``CORDIC_STAGES`` at 12 the readout makes one read a cycle, 2,048 reads in 
 second cycle in both passes, and ``READOUT_CYCLES`` is 4,096. ``READOUT_CYCLES`` counts from the cycle of the
 first read to the last cycle of the last read's slot. The last output beat follows the last read after the
 pipeline latency given in the specification. While ``m_axis_tready`` is low the second pass stops issuing
-reads once its output buffer cannot take the pixels in flight, and ``READOUT_CYCLES`` grows by the cycles lost.
-Release 2.0 does not yet meet this under steady back-pressure: with a beat taken every 2 or 3 cycles it reads
-3,848 or 4,768 where the refused cycles give 3,072 or 4,096 (*Specification*, section *Tile banking and
-readout*). No pixel is lost or sent twice.
+reads once its output buffer cannot take the pixels in flight, and ``READOUT_CYCLES`` grows by no more than
+the refused cycles. With a beat taken every N cycles it is at most 1,024 (N + 1) at 12 stages, for example 3,038
+at N = 2 and 4,020 at N = 3 (*Specification*, section *Tile banking and readout*). Release 2.0, with a shorter
+output buffer, read 3,848 and 4,768. No pixel is lost or sent twice.
 
 Register interface
 ------------------

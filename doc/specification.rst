@@ -74,7 +74,7 @@ cells in all). Measured cell counts and areas per unit are kept in the run recor
 synthesis on.
 
 The parameter ``CORDIC_STAGES`` sets the number of CORDIC iterations unrolled in ``bpp_cordic``. Values from 6 to
-12 are allowed. Release 2.0 is built at 12, the value that ``bpp`` sets and synthesis keeps, and releases 1.0 to
+12 are allowed. Releases 2.0 and 2.1 are built at 12, the value that ``bpp`` sets and synthesis keeps, and releases 1.0 to
 1.4 were built at 6. It moves the size more than any other parameter, and it sets the readout length (see *Tile
 banking and readout*).
 
@@ -84,11 +84,14 @@ Size
 Cells are counted as the sign-off's size check counts them, without buffers and tie cells. The first estimate was
 about 32,000 cells. Release 1.x was built at 6 CORDIC stages, the allowed value nearest that estimate, and its
 frozen synthesis still came out about 65% above it, so the planned size was corrected to 52,700 cells, the figure
-that the block's limits give as ``cells``. Release 2.0 builds the planned 12 stages, and its planned size is its
-frozen synthesis, 56,825 cells. Of the growth of 3,798 cells over release 1.4, 3,783 (345 of them flops) are in
+that the block's limits give as ``cells``. Release 2.0 builds the planned 12 stages, and its frozen synthesis
+has 56,825 cells. Of the growth of 3,798 cells over release 1.4, 3,783 (345 of them flops) are in
 ``bpp_interf``, whose pixel CORDIC unrolls 12 iterations in place of 6, each with its own register stage, and 15
-are in ``bpp_regs``, whose RTL did not change; that difference was not traced further. The size check reads the limits' ``cells``, which still names the 6-stage
-figure; at 56,825 the block is 7.8% above it, well inside the check's bar.
+are in ``bpp_regs``, whose RTL did not change. That difference was not traced further. Release 2.1 deepens the
+output slice from 4 to 26 entries (see *Tile banking and readout*), which adds 1,887 cells and 794 flops in
+``bpp_emit`` and takes 70 cells from ``bpp_interf``. Its frozen synthesis, 58,642 cells, is the planned size. The
+size check reads the limits' ``cells``, which still names the 6-stage figure. At 58,642 the block is 11.3% above
+it, inside the check's bar of 79,050.
 
 .. list-table::
    :header-rows: 1
@@ -107,10 +110,16 @@ figure; at 56,825 the block is 7.8% above it, well inside the check's bar.
      - 7,663
      - synthesis at ``CORDIC_STAGES`` 6, ``make signoff`` at ``8b39b57`` (run record *Release 1.3*); the limits'
        ``cells`` of 52,700 is the frozen synthesis of release 1.0 at 6 stages
-   * - planned and measured, release 2.0
+   * - release 2.0
      - 56,825, with 5,201 tie cells counted apart
      - 8,008
-     - frozen synthesis at ``CORDIC_STAGES`` 12, RTL freeze ``732ea63`` (run record *Release 2.0*)
+     - frozen synthesis at ``CORDIC_STAGES`` 12 with a 4-entry output slice, RTL freeze ``732ea63`` (run
+       record *Release 2.0*)
+   * - planned and measured, release 2.1
+     - 58,642, with 5,201 tie cells counted apart
+     - 8,802
+     - frozen synthesis at ``CORDIC_STAGES`` 12 with a 26-entry output slice, RTL freeze ``a432551`` (run
+       record *Release 2.1*)
 
 Backprojection pipeline
 -----------------------
@@ -165,20 +174,19 @@ of the tile memory to the last. The latency from the last read to the last outpu
 ``m_axis_tready`` high it is 24 cycles at 6 stages and 23 cycles at 12 (25, 28 and 33 at 7, 8 and 11), as
 measured in the unit simulation of ``bpp_interf``.
 
-The output slice in ``bpp_emit`` has four entries, the output register and three behind it (356 cells at 12
-stages). The datapath of ``bpp_interf`` stops as a whole while the slice is full, so a pixel in flight needs no
-entry of its own. Only the read return cannot stop, because the accumulators keep their clock for the clears. A
-read is therefore issued only while the slice holds at most one entry (the depth less one, less the read latency
-of two), so that its data always finds the datapath moving. With ``m_axis_tready`` high the slice holds one
-entry, a read goes out every cycle and reaches the port 23 cycles later.
+The datapath of ``bpp_interf`` stops as a whole while the output slice in ``bpp_emit`` is full, so a pixel in
+flight needs no entry of its own. Only the read return cannot stop, because the accumulators keep their clock for
+the clears. A read is therefore issued only while the slice holds at most its depth less one, less the read
+latency of two, so that its data always finds the datapath moving. With ``m_axis_tready`` high the slice holds
+one entry, a read goes out every cycle and reaches the port 23 cycles later.
 
-Under back-pressure this rule lets the datapath run empty. Only the second pass sends beats, so with a beat taken
-every N cycles the refused cycles alone would give a readout of 1,024 (N + 1) cycles. Release 2.0 takes 3,848
-cycles at N = 2 and 4,768 at N = 3 (``make readout-rate``), because reads resume only when the slice is down to
-one entry and each burst then loses about 22 beat slots. A slice that covers the round trip needs 23 + 1 + 2 = 26
-entries. Reads then resume at a level of 23, which lasts until the first new pixel arrives. In a trial such a
-slice met the bound at N = 1 to 3 and with 200-cycle stalls, for 1,817 more cells (794 flops). It is not built in
-release 2.0.
+Under back-pressure the slice must also cover that round trip, or the datapath runs empty while reads wait. Only
+the second pass sends beats, so with a beat taken every N cycles the refused cycles alone give a readout of
+1,024 (N + 1) cycles. The slice therefore has 23 + 1 + 2 = 26 entries, the output register and 25 behind it
+(2,243 cells with 940 flops at 12 stages). Reads stop above a level of 23 and resume at 23, and the slice's
+contents last until the first pixel of a resumed read reaches it. The readout then takes 2,048, 3,038 and 4,020
+cycles at N = 1, 2 and 3 (``make readout-rate``). Release 2.0's four-entry slice (356 cells) resumed reads only at
+a level of one, lost about 22 beat slots a burst and took 3,848 and 4,768 cycles at N = 2 and 3.
 
 The second pass clears each pixel after its read, in the next cycle in which its bank is free. At each row end
 raster order reads (r, 31) and (r+1, 0) from the same bank in consecutive cycles, so each bank has a one-entry
@@ -256,8 +264,9 @@ The flop count is the uncertain term, because the units name about 3,700 registe
 the clock. The outline is recomputed from each synthesis until RTL freeze and then fixed. The rule takes a die of
 4u x 3u whose core, inset by the margins, holds synthesized cell area, scan swap area and macro area at 52%, and
 rounds the core up to whole site pairs and rows (``make outline`` prints it for the current synthesis).
-Release 2.0's RTL freeze (``732ea63``) fixed it at 2,398.08 x 1,799.28 um (4.315 mm2), with a core of 2,377.92 x
-1,776.60 um and a starting utilization of 0.5197. Release 1.x's outline, fixed at its own RTL freeze (``c70a6f9``),
+Release 2.1's RTL freeze (``a432551``) fixed it at 2,430.72 x 1,825.74 um (4.438 mm2), with a core of 2,410.56 x
+1,803.06 um and a starting utilization of 0.5190. Release 2.0's, fixed at its own freeze (``732ea63``), was
+2,398.08 x 1,799.28 um (4.315 mm2), and its synthesis would start at 0.5340 there. Release 1.x's outline, fixed at its own RTL freeze (``c70a6f9``),
 was 2,367.36 x 1,776.60 um (4.206 mm2), and at 12 stages it would have started at 0.5333. The pair positions and
 pin spans below are derived for the first outline. The built ones follow from the fixed outline by the same rules,
 since the floorplan, pin, grid and clock scripts take every position from the core edges, and are given in
@@ -350,7 +359,7 @@ TopMetal1 straps, which the chip's TopMetal2 grid joins from above. No signal or
 Static IR drop must stay within 3% on each rail. It is computed with feed points where the chip's TopMetal2
 straps cross the block's TopMetal1 straps, so the figure covers the block's own grid, and the drop of the chip's
 grid adds to it. The chip's straps are taken to run east-west in VDD and VSS pairs at a 200 um pitch, VDD at
-50 um from the block's south edge and VSS 100 um above each VDD strap. In release 2.0's outline this gives 221
+50 um from the block's south edge and VSS 100 um above each VDD strap. In release 2.1's outline this gives 221
 feed points on VDD and 220 on VSS.
 ``scripts/power_sources.tcl`` writes these points into the ``[power]`` table of ``signoff/bpp.toml`` from the
 power grid, and must be run again if the outline changes.
@@ -513,7 +522,7 @@ skew                        ``make clock-check``  at most 0.6 ns over every flop
 modes                       ``signoff``,          ``func`` and ``shift``, full scan, clock gating
                             ``make scan-sim``
 outline                     own script, goal      4:3 rectangle at 52% starting utilization, fixed at RTL
-                                                  freeze at 2,398.08 x 1,799.28 um (``die_area_um2``)
+                                                  freeze at 2,430.72 x 1,825.74 um (``die_area_um2``)
 pin sides                   own script            input stream west, output stream east, AHB-Lite south,
                                                   clock at the north midpoint
 layers                      ``signoff``,          signals on Metal1 to Metal5, grid on Metal5 and
@@ -527,6 +536,5 @@ bank-conflict stalls        bench                 at most 10% of update cycles o
 readout length              bench, goal           2,048 cycles at the built 12 CORDIC stages
                                                   (``bench_readout_cycles``); 4,096 at 6 to 11
 readout under back-pressure ``make readout-rate`` at most 1,024 (N + 1) cycles with a beat taken every N
-                                                  cycles, only the refused cycles added; not met at N = 2
-                                                  and 3 in release 2.0
+                                                  cycles, only the refused cycles added
 =========================== ===================== ======================================================

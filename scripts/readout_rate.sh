@@ -27,7 +27,7 @@ seconds=$(( $(date +%s) - start ))
 
 # the bench's own verdict, then the harness's
 grep -q '^BENCH PASS$' "$log" || fail "no BENCH PASS in $log: $(grep -m1 'BENCH FAIL' "$log")"
-summary=$(grep -E '^READOUT_RATE (PASS|FAIL) [0-9n]' "$log" | tail -1)
+summary=$(grep -E '^READOUT_RATE (PASS|FAIL) [0-9nm]' "$log" | tail -1)
 [ -n "$summary" ] || fail "no READOUT_RATE line in $log"
 figure() {
   sed -n "s/^FIGURE $1 //p" "$log" | tail -1
