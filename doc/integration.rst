@@ -5,8 +5,9 @@ Integration
 instance is a flat layout with eight SRAM macros, signal pins on Metal3 and Metal4 at the outline, and its supply
 on TopMetal1 straps that the chip's TopMetal2 grid joins from above. This chapter gives what the top level needs
 to place, connect, time and check the block. Unless a figure names another run, it comes from ``make signoff``
-at ``732ea63`` (run record *Release 2.0*), the released database, and its views. Release 2.0 is built at 12
-CORDIC stages in a larger outline than release 1.4, so every position, clock and power figure below is its own.
+at ``a432551`` (run record *Release 2.1*), the released database, and its views. Release 2.1 is built at 12
+CORDIC stages with a deeper output slice in a larger outline than release 2.0, so every position, clock and power
+figure below is its own.
 
 Views
 -----
@@ -108,13 +109,13 @@ The SRAM macros are black boxes in DRC and LVS. The kit's own views are used for
 Outline and pins
 ----------------
 
-The outline is 2,398.08 x 1,799.28 um with its origin at the south-west corner, and the core is 2,377.92 x
-1,776.60 um, inset by 10.08 um in x and 11.34 um in y. The width is 4,996 Metal4 tracks of 0.48 um and the height
-is 4,284 Metal3 tracks of 0.42 um, with track offset 0 on every signal layer, so a block whose origin lies on the
+The outline is 2,430.72 x 1,825.74 um with its origin at the south-west corner, and the core is 2,410.56 x
+1,803.06 um, inset by 10.08 um in x and 11.34 um in y. The width is 5,064 Metal4 tracks of 0.48 um and the height
+is 4,347 Metal3 tracks of 0.42 um, with track offset 0 on every signal layer, so a block whose origin lies on the
 chip's Metal4 and Metal3 track grid has every pin on a track in each orientation allowed below.
 
-Pins are placed by interface. Positions are pin centres, read from the routed database of ``make signoff`` at
-``732ea63``. Each pin is a 0.20 x 0.72 um
+Pins are placed by interface. Positions are pin centres, read from the abstract of ``make signoff`` at
+``a432551``. Each pin is a 0.20 x 0.72 um
 rectangle on Metal4 at the north and south edges, and 0.72 x 0.20 um on Metal3 at the west and east edges, touching
 the outline. The position of every pin is in ``bpp.lef``.
 
@@ -131,28 +132,28 @@ the outline. The position of every pin is in ``bpp.lef``.
      - 68
      - west
      - Metal3
-     - y 923.58 (``s_axis_tdata[0]``) to 1,064.28, 2.10 apart, in the middle band (570.88 to 1,228.40)
+     - y 950.88 (``s_axis_tdata[0]``) to 1,091.58, 2.10 apart, in the middle band (570.88 to 1,254.86)
    * - output stream ``m_axis_*``
      - 36
      - east
      - Metal3
-     - y 837.48 (``m_axis_tdata[0]``) to 910.98, 2.10 apart, in the middle band (514.02 to 1,285.26)
+     - y 837.48 (``m_axis_tdata[0]``) to 910.98, 2.10 apart, in the middle band (514.02 to 1,311.72)
    * - AHB-Lite ``ahb_*``, ``hclk``, ``hresetn``
      - 95
      - south
      - Metal4
-     - x 777.12 to 1,254.72 in the middle column (755.57 to 1,543.20); inputs 777.12 to 1,254.72, outputs
-       1,117.92 to 1,225.92, ``hresetn`` at 1,050.72, ``hclk`` at 1,249.92
+     - x 777.12 to 1,463.52 in the middle column (755.57 to 1,575.84); inputs 777.12 to 1,463.52, outputs
+       1,259.52 to 1,453.92, ``hresetn`` at 1,271.52, ``hclk`` at 1,381.92
    * - core clock ``clk``
      - 1
      - north
      - Metal4
-     - x 1,199.04, the midpoint of the north edge
+     - x 1,215.36, the midpoint of the north edge
    * - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 19
      - north
      - Metal4
-     - x 1,177.92 to 1,221.12, 2.40 apart, around ``clk``
+     - x 1,194.72 to 1,237.92, 2.40 apart, around ``clk``
 
 Layers and blockages
 --------------------
@@ -186,13 +187,13 @@ figure holds where the chip's straps cross the block at the analysed positions (
      - the same y as R0, so one chip grid feeds an R0 and an MY copy alike
    * - MX, R180
      - AHB-Lite north, ``clk`` and the test pins south, and for R180 the streams swapped as in MY
-     - ``VDD`` at 149.28 um and ``VSS`` at 49.28 um above the placed south edge, each every 200 um
+     - ``VDD`` at 175.74 um and ``VSS`` at 75.74 um above the placed south edge, each every 200 um
    * - R90, R270 and their mirrors
      - not allowed: Metal3 pins would lie on north and south edges
      - not allowed: the straps would run parallel to the chip's
 
 The two engines can therefore stand as R0 and MY at the same y, or at y positions that differ by a multiple of
-200 um, and both are fed as analysed. An MX or R180 copy on the same chip grid needs its south edge 99.28 um
+200 um, and both are fed as analysed. An MX or R180 copy on the same chip grid needs its south edge 125.74 um
 below that of an R0 copy, modulo 200 um. Any other phase of the chip grid needs the feed points written again
 with the chip's pitch and offset (``scripts/power_sources.tcl``) and a new IR run.
 
@@ -401,10 +402,10 @@ Power grid
 ----------
 
 The rows are fed by Metal1 follow-pin rails 0.44 um wide, each joined by a via stack to every TopMetal1 strap it
-crosses. The TopMetal1 straps are 2.2 um wide and run north-south over the core (y 11.12 to 1,788.16 um) at a
+crosses. The TopMetal1 straps are 2.2 um wide and run north-south over the core (y 11.12 to 1,814.62 um) at a
 pitch of 100 um on each net, so a ``VDD`` and a ``VSS`` strap alternate every 50 um. ``VSS`` lies at x = 30.08 um
 and every 100 um up to 2,330.08 (24 straps), and ``VDD`` at x = 80.08 um and every 100 um up to 2,380.08 (24
-straps). ``VDD`` also has four short TopMetal1 segments at x = 21.32 um and ``VSS`` four at x = 2,363.24 um, level
+straps). ``VDD`` also has four short TopMetal1 segments at x = 21.32 um and ``VSS`` four at x = 2,396.04 um, level
 with the macros. Over each macro, Metal5 straps 2.0 um wide at a 30 um pitch cross the macro's Metal4 supply pins and
 join the TopMetal1 straps. The TopMetal1 straps are the block's supply pins.
 
@@ -428,7 +429,7 @@ so both figures are estimates (see *Views*).
 The figures hold only for the crossings given above. If the chip's straps lie elsewhere, the feed points must be
 written again with the chip's pitch and offset and the IR check run again. As an estimate, the drop along a strap
 between two feeds grows with the square of their spacing, so the chip's straps at a 400 um pitch would give about
-four times the figure, still well inside 3%. Straps that miss the short segments at x = 21.32 and 2,363.24 um
+four times the figure, still well inside 3%. Straps that miss the short segments at x = 21.32 and 2,396.04 um
 leave those segments fed only through the macro grid.
 
 Resets
@@ -466,7 +467,7 @@ Test mode and scan chains
 scan outputs, which are held low while it is 0. ``scan_en`` is 1 during shift and opens every clock gate. Neither
 has a pin register. The tester drives ``clk`` and ``hclk`` at 50 ns (20 MHz) in shift.
 
-Every flop is a scan flop (``sg13g2_sdfrbpq_*``), 8,008 in eight chains from ``scan_in[i]`` to ``scan_out[i]``.
+Every flop is a scan flop (``sg13g2_sdfrbpq_*``), 8,802 in eight chains from ``scan_in[i]`` to ``scan_out[i]``.
 No chain mixes the two clocks, and no chain ends on the first stage of a synchronizer. The ``hclk`` registers
 always form chain 2, so ``scan_in[2]`` and ``scan_out[2]`` are timed on ``fabric_clk`` in ``shift``, and the other
 chains take the remaining ports from west to east. The chains are stitched after global placement, by location, so
@@ -484,13 +485,13 @@ their order changes with every placement and the tester's patterns must come fro
    * - 2
      - ``hclk``
      - 86
-     - ``make signoff`` at ``732ea63``
+     - ``make signoff`` at ``a432551``
    * - 0, 1 and 3 to 7
      - ``clk``
-     - 1,131 or 1,132
-     - ``make signoff`` at ``732ea63``
+     - 1,245 or 1,246
+     - ``make signoff`` at ``a432551``
 
-A load of the longest chain takes 1,132 shift cycles, 56.6 us at 20 MHz. ``make scan-sim`` shifted every chain of
+A load of the longest chain takes 1,246 shift cycles, 62.3 us at 20 MHz. ``make scan-sim`` shifted every chain of
 the final netlist of this run with a capture pulse between two loads and found no mismatch. Only shift is timed.
 Capture, with ``scan_en`` at 0 and ``test_mode`` at 1, has no SDC of its own. Each scan port has a
 ``sg13g2_dlygate4sd3_1`` delay cell behind its port buffer, so that the paths from and to the scan ports meet hold
@@ -519,17 +520,18 @@ Antennas and density
 
 The block's flow repairs antennas with ``sg13g2_antennanp`` diodes at global routing and again in the ECO, which
 checks the antennas of its own routes, places a diode beside each gate over the ratio, legalizes it with every
-other cell locked and routes the diode's net and its neighbours' nets again. The final database of release 2.0
-holds 63 diodes: 50 from global routing, 12 from the first ECO round (11 and then 1 in its two antenna passes), none
-from the second, and 1 from the SRAM pin stage below. The sign-off's antenna check found no net over the kit's
+other cell locked and routes the diode's net and its neighbours' nets again. The final database of release 2.1
+holds 111 diodes: 91 from global routing, 14 from the first ECO round (11 and then 3 in its two antenna passes), 4
+from the second (2 and 2), and 2 from the SRAM pin stage below. The sign-off's antenna check found no net over the kit's
 antenna rules.
 
 The router's antenna checker, which the flow and the sign-off use, leaves out the metal inside a macro between its
 pin and its gates. The SRAM LEFs give it as each input pin's own cumulative ratio (``ANTENNAMAXAREACAR``, 3.2 to
 82.4). A stage after the ECO (``flow/macro_antenna_eco.tcl``) adds that ratio to the checker's figures for every SRAM
-input pin and places a diode against each pin that comes within 2% of the rule. In release 2.0 it placed one,
-on ``net13208`` at ``A_ADDR[4]`` of ``u_seg1_odd`` (198.5 of 200), and its second pass found no pin within 2%.
-Release 1.4's stage placed two, at ``A_MEN`` and ``A_WEN`` of ``u_seg0_even``.
+input pin and places a diode against each pin that comes within 2% of the rule. In release 2.1 it placed two, at
+``A_ADDR[8]`` of ``u_seg0_odd`` (203.1 of 200) and ``A_DIN[7]`` of ``u_seg1_odd`` (200.6), and its second pass
+found no pin within 2%. Release 2.0's stage placed one, at
+``A_ADDR[4]`` of ``u_seg1_odd`` (198.5 of 200).
 
 ``make antenna-strict`` runs the kit's antenna deck on the hand-off GDS with each layer's ratio taken on the metal
 joined up to that layer, so that a diode or a driver that the net reaches only through a higher metal does not
@@ -544,9 +546,10 @@ The block's abstract LEF gives each signal pin the antenna areas of the cell pin
 so that the chip's router can protect a net that enters or leaves the block: ``ANTENNAGATEAREA`` on every pin
 that reaches a gate and ``ANTENNADIFFAREA`` on every pin that reaches a driver or a diode, in um2, summed over the
 cells' LEF figures. ``make handoff`` writes them from the final database and lists them in ``bpp_antenna.txt``.
-In release 2.0, 133 of the 141 inputs take a gate area: 0.3146 um2 where the pin drives its ``sg13g2_buf_4`` port
-buffer (52 pins), 0.1092 um2 where hold repair put a ``sg13g2_dlygate4sd3_1`` ahead of the port buffer (79 pins:
-``ahb_hwdata`` and 46 of the ``s_axis_tdata`` pins), 1.4508 um2 on ``clk`` and 2.9016 um2 on ``hclk``. The eight
+In release 2.1, 133 of the 141 inputs take a gate area: 0.3146 um2 where the pin drives its ``sg13g2_buf_4`` port
+buffer (33 pins), 0.1092 um2 where hold repair put a ``sg13g2_dlygate4sd3_1`` ahead of the port buffer (98 pins:
+``ahb_hwdata``, ``hresetn``, 63 of the ``s_axis_tdata`` pins, ``s_axis_tuser`` and ``s_axis_tlast``), 1.4508
+um2 on ``clk`` and 2.9016 um2 on ``hclk``. The eight
 unread AHB-Lite inputs take none. Every one of the 78 outputs takes 1.4136 um2 of diffusion, the output of its
 port buffer. The block's own metal between the pin and those cells is not counted, so the chip's check of such a
 net is complete only on the merged layout.

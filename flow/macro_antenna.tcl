@@ -79,6 +79,19 @@ proc macro_antenna_pins {report margin} {
   return [dict values $worst]
 }
 
+# gate pins over the ratio in a report of check_antennas; one entry {net pin} a pin
+proc gate_antenna_pins {report} {
+  set found {}
+  set handle [open $report r]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^Net: (\S+)} $line -> net]} { continue }
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} { continue }
+    if {[string match *VIOLATED* $line] && [lsearch -exact $found [list $net $pin]] < 0} { lappend found [list $net $pin] }
+  }
+  close $handle
+  return $found
+}
+
 # a diode on the net, placed against the gate: just outside a macro's edge at its pin, else at the cell's
 # corner; the caller legalizes it
 proc place_antenna_diode {net_name pin_name name} {

@@ -6,18 +6,31 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signa
 set block [ord::get_db_block]
 
 # SRAM input pins judged with their own ratio on the routed result; a diode against each pin within the
-# margin, then its net and the signal nets of the cells beside it routed again, up to two passes. The kit's deck read
-# the two pins of release 1.3 within 0.4 of the checker's figure plus the pin's own ratio, so 2% covers it.
+# margin, then its net and the signal nets of the cells beside it routed again. The kit's deck read the two pins
+# of release 1.3 within 0.4 of the checker's figure plus the pin's own ratio, so 2% covers it.
+# Gate pins that the checker itself finds over the ratio take a diode in the same pass. The ECO's last pass
+# routes nets again without a check after it, and in release 2.1 one net that its first pass had mended came out
+# of the second at 210.3 of 200.
 set macro_antenna_margin 0.02
 set diode_count 0
-for {set pass 1} {$pass <= 3} {incr pass} {
+for {set pass 1} {$pass <= 4} {incr pass} {
   set pins [macro_antenna_pins $out/6_macro_antenna$pass.rpt $macro_antenna_margin]
   puts "macro antennas, pass $pass: [llength $pins] pins within [expr {round(100 * $macro_antenna_margin)}]% of the ratio"
   foreach entry $pins {
     puts "  [lindex $entry 1] on [lindex $entry 0]: [format %.1f [lindex $entry 2]] of [lindex $entry 3]"
   }
+  check_antennas -report_file $out/6_macro_antenna${pass}_gates.rpt
+  set gates {}
+  foreach entry [gate_antenna_pins $out/6_macro_antenna${pass}_gates.rpt] {
+    if {[lsearch -exact -index 1 $pins [lindex $entry 1]] < 0} { lappend gates $entry }
+  }
+  puts "macro antennas, pass $pass: [llength $gates] other gate pins over the ratio"
+  foreach entry $gates {
+    puts "  [lindex $entry 1] on [lindex $entry 0]"
+  }
+  set pins [concat $pins $gates]
   if {![llength $pins]} { break }
-  if {$pass == 3} { error "macro antennas: [llength $pins] pins left after two passes" }
+  if {$pass == 4} { error "macro antennas: [llength $pins] pins left after three passes" }
 
   if {$pass == 1} { remove_fillers }
   foreach inst [$block getInsts] {
@@ -66,8 +79,10 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   detailed_route -output_drc $out/6_macro_antenna${pass}_drc.rpt -drc_report_iter_step 0 -verbose 1
 }
 
-# the rest of the block by the checker's own rule after the new wires
+# the whole block by the checker's own rule after the new wires
 check_antennas -report_file $out/6_macro_antenna_all.rpt
+set left [gate_antenna_pins $out/6_macro_antenna_all.rpt]
+if {[llength $left]} { error "macro antennas: [llength $left] gate pins over the ratio after the last pass" }
 if {$diode_count} {
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   check_placement -verbose
