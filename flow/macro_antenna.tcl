@@ -79,17 +79,44 @@ proc macro_antenna_pins {report margin} {
   return [dict values $worst]
 }
 
-# gate pins over the ratio in a report of check_antennas; one entry {net pin} a pin
+# gate pins over the ratio in a report of check_antennas; one entry {net pin layer} a pin
 proc gate_antenna_pins {report} {
   set found {}
   set handle [open $report r]
   foreach line [split [read $handle] "\n"] {
     if {[regexp {^Net: (\S+)} $line -> net]} { continue }
     if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} { continue }
-    if {[string match *VIOLATED* $line] && [lsearch -exact $found [list $net $pin]] < 0} { lappend found [list $net $pin] }
+    if {[regexp {^\s+Layer:\s+(\S+)} $line -> layer]} { continue }
+    if {[string match *VIOLATED* $line] && [lsearch -exact -index 1 $found $pin] < 0} { lappend found [list $net $pin $layer] }
   }
   close $handle
   return $found
+}
+
+# midpoint of the longest segment of a net on one layer, in database units, from a DEF of the routed block
+proc longest_segment_midpoint {def net_name layer} {
+  set handle [open $def r]
+  set inside 0
+  set best {}
+  set best_length -1
+  while {[gets $handle line] >= 0} {
+    if {!$inside} {
+      if {[string first "- $net_name " [string trimleft $line]] == 0} { set inside 1 } else { continue }
+    }
+    if {[regexp "(?:ROUTED|NEW) $layer \\( (\\d+) (\\d+) \\) \\( (\\S+) (\\S+) \\)" $line -> x1 y1 x2 y2]} {
+      if {$x2 eq "*"} { set x2 $x1 }
+      if {$y2 eq "*"} { set y2 $y1 }
+      set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+      if {$length > $best_length} {
+        set best_length $length
+        set best [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+      }
+    }
+    if {[string match "*;" [string trimright $line]]} { break }
+  }
+  close $handle
+  if {![llength $best]} { error "antenna: no $layer segment of $net_name in $def" }
+  return $best
 }
 
 # a diode on the net, placed against the gate: just outside a macro's edge at its pin, else at the cell's

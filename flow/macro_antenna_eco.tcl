@@ -10,7 +10,9 @@ set block [ord::get_db_block]
 # of release 1.3 within 0.4 of the checker's figure plus the pin's own ratio, so 2% covers it.
 # Gate pins that the checker itself finds over the ratio take a diode in the same pass. The ECO's last pass
 # routes nets again without a check after it, and in release 2.1 one net that its first pass had mended came out
-# of the second at 210.3 of 200.
+# of the second at 210.3 of 200. Its 470 um Metal2 run reached the gates with the driver and every diode joined
+# only through Metal3, so a diode beside the gate protected nothing. The diode goes under the middle of the
+# net's longest segment on the failing layer instead, where the router joins it to that segment.
 set macro_antenna_margin 0.02
 set diode_count 0
 for {set pass 1} {$pass <= 4} {incr pass} {
@@ -22,15 +24,17 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   check_antennas -report_file $out/6_macro_antenna${pass}_gates.rpt
   set gates {}
   foreach entry [gate_antenna_pins $out/6_macro_antenna${pass}_gates.rpt] {
-    if {[lsearch -exact -index 1 $pins [lindex $entry 1]] < 0} { lappend gates $entry }
+    if {[lsearch -exact -index 1 $pins [lindex $entry 1]] >= 0} { continue }
+    if {[lsearch -exact -index 0 $gates [lindex $entry 0]] >= 0} { continue }
+    lappend gates $entry
   }
-  puts "macro antennas, pass $pass: [llength $gates] other gate pins over the ratio"
+  puts "macro antennas, pass $pass: [llength $gates] other nets over the ratio"
   foreach entry $gates {
-    puts "  [lindex $entry 1] on [lindex $entry 0]"
+    puts "  [lindex $entry 1] on [lindex $entry 0], [lindex $entry 2]"
   }
-  set pins [concat $pins $gates]
-  if {![llength $pins]} { break }
-  if {$pass == 4} { error "macro antennas: [llength $pins] pins left after three passes" }
+  if {![llength $pins] && ![llength $gates]} { break }
+  if {$pass == 4} { error "macro antennas: [llength $pins] SRAM pins and [llength $gates] nets left after three passes" }
+  if {[llength $gates]} { write_def $out/6_macro_antenna${pass}.def }
 
   if {$pass == 1} { remove_fillers }
   foreach inst [$block getInsts] {
@@ -41,6 +45,14 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   foreach entry $pins {
     incr diode_count
     lappend diodes [place_antenna_diode [lindex $entry 0] [lindex $entry 1] macro_antenna_diode$diode_count]
+  }
+  foreach entry $gates {
+    lassign $entry net_name pin_name layer
+    incr diode_count
+    set diode [place_antenna_diode $net_name $pin_name macro_antenna_diode$diode_count]
+    lassign [longest_segment_midpoint $out/6_macro_antenna${pass}.def $net_name $layer] x y
+    $diode setLocation [expr {$x - [[$diode getMaster] getWidth] / 2}] [expr {$y - [[$diode getMaster] getHeight] / 2}]
+    lappend diodes $diode
   }
   detailed_placement
   foreach inst [$block getInsts] {
