@@ -207,6 +207,36 @@ uncertainty, placement parasitics and ideal clocks, except in the routed row. Ar
      - 0 (router), DRC pass
      - 1,202,227
      - *Release 2.0*
+   * - release 2.1 placement, 26-entry output slice (``flow/report_place.tcl`` on the clean run's database)
+     - ``a432551``
+     - detailed placement
+     - -0.055
+     - -0.084
+     - -0.383
+     - not routed
+     - not routed
+     - 1,096,173
+     - *Release 2.1*
+   * - release 2.1, ``make signoff`` from a clean clone; ``antenna`` failed on one net
+     - ``a432551``
+     - GDS, views, whole sign-off
+     - +0.145 (sign-off, all corners)
+     - 0.0
+     - +0.111 (fast)
+     - 0
+     - 0 (router), DRC pass
+     - 1,291,942
+     - *Release 2.1*
+   * - release 2.1, ``make signoff`` with the extended antenna stage, on the first run's databases up to the ECO
+     - ``830f4ed``
+     - GDS, views, whole sign-off
+     - +0.145 (sign-off, all corners)
+     - 0.0
+     - +0.111 (fast)
+     - 0
+     - 0 (router), DRC pass
+     - 1,291,947
+     - *Release 2.1*
 
 The first three rows were run in a working tree whose flow scripts were ahead of the named commit. The fourth row
 was run by the test command on a clean clone of ``89da436`` and repeated exactly on ``2de345d``. The last row
