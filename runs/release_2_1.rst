@@ -275,8 +275,15 @@ The picture above is from the final database of ``830f4ed`` (``make picture-rout
 Release check
 -------------
 
-``signoff run signoff/bpp.toml --release -j 8 --out build/signoff_release`` was started at ``7d5eab4`` on the
-second run's build with its record committed, and had not ended when this record was written.
+``signoff run signoff/bpp.toml --release -j 8 --out build/signoff_release``, at ``7d5eab4`` on the second run's
+build with its record committed, took 39 minutes and ended::
+
+    PASS  rtl          7 of 7 items passed, 1949 s
+            note: not a full proof: 278 of 29121 compare points rest on 20000 random cycles (u_interf.product_aa[10], ...)
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bpp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``.ci/run`` on a clean clone of ``53b4501``, with an empty build folder and an empty home, passed 3 of 3 steps.
 
 Left unchecked
 --------------
@@ -284,7 +291,8 @@ Left unchecked
 ``antenna-strict`` fails at two gates, as above. No ``make signoff`` from an empty build folder has passed: the
 clean run at ``a432551`` failed ``antenna`` on one net, and the passing run at ``830f4ed`` reused its databases up
 to the ECO. Mutants 16 and 17 survive for the reasons given above; the clear wait of R16 is not reached by any
-test, so a mutant that drops it would survive. ``rtl`` rests 89 compare points on random cycles (281 in release
-2.0; the count depends on the run). ``drc`` did not check density and treats the SRAMs as black boxes, ``power``
-has no glitch power, ``equiv`` and ``rtl`` compare the functional mode only, and the timing models give an ideal
-input transition. The 70 cells that ``bpp_interf`` lost at the freeze were not traced.
+test, so a mutant that drops it would survive. ``rtl`` rests 89 compare points on random cycles in the second run
+and 278 in the release check on the same netlist, so the count depends on the run. ``drc`` did not check density
+and treats the SRAMs as black boxes, ``power`` has no glitch power, ``equiv`` and ``rtl`` compare the functional
+mode only, and the timing models give an ideal input transition. The 70 cells that ``bpp_interf`` lost at the
+freeze were not traced.
