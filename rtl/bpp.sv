@@ -81,6 +81,7 @@ module bpp #(
   logic         status_resync;
   logic         status_init;
   logic         status_walk;
+  logic         status_clear;
   logic [1:0]   status_held;
   logic         count_update;
   logic         count_bubble;
@@ -137,7 +138,7 @@ module bpp #(
     .set_staged         (set_staged),
     .resync_request     (resync_request),
     .status_resync      (status_resync),
-    .status_init        (status_init),
+    .status_init        (status_init | status_clear),
     .status_walk        (status_walk),
     .status_readout     (readout_busy),
     .status_held        (status_held),
@@ -304,6 +305,7 @@ module bpp #(
     .count_bubble   (count_bubble),
     .count_ping     (count_ping),
     .status_walk    (status_walk),
+    .status_clear   (status_clear),
     .tile_done      (tile_done),
     .set_changed    (set_changed),
     .set_staged     (set_staged),

@@ -168,7 +168,8 @@ module bpp_ingest (
     skid_last <= pin_last;
   end
 
-  // ready looks one beat ahead: the beat in flight may be the last sample that fills both halves
+  // ready looks one beat ahead: a beat taken in this cycle may be the last sample that fills both halves; with no
+  // beat taken, ready stays high
   assign receiving_next = start | (receiving & ~drop & ~complete);
   assign count_next     = start ? 9'd0 : (sample_count + {8'd0, write_sample});
   assign busy_next      = (half_busy
@@ -176,7 +177,7 @@ module bpp_ingest (
                          & ~({release_half, ~release_half} & {2{release_valid}}))
                         | ({new_half, ~new_half} & {2{start}});
   assign queue_next     = count_after_drop + {1'b0, start} - {1'b0, pop};
-  assign closing        = s_axis_tready & (count_next == 9'd511)
+  assign closing        = s_axis_tready & s_axis_tvalid & (count_next == 9'd511)
                         & ~(~busy_next[~(start ? new_half : current_half)] & (queue_next < 2'd2));
   assign open_next      = receiving_next ? ~closing : (~&busy_next & (queue_next < 2'd2));
 

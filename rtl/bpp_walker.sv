@@ -32,6 +32,7 @@ module bpp_walker (
   output logic        count_bubble,
   output logic        count_ping,
   output logic        status_walk,
+  output logic        status_clear,
   output logic        tile_done,
 
   // register set and resynchronization
@@ -502,13 +503,17 @@ module bpp_walker (
     if (!rst_n) begin
       count_bubble <= 1'b0;
       count_ping <= 1'b0;
-      status_walk <= 1'b0;
     end else begin
       count_bubble <= bubble;
       count_ping <= accept & !ping_dropped & !discard;
-      status_walk <= pipeline_busy;
     end
   end
+
+  // status bits show the state of the cycle, so no hand-off leaves a cycle without one: a ping's walk starts in
+  // the cycle after the take that clears its HELD count, the tile end shows until the readout has started, and
+  // a clear after a discard shows until the initialization pass has started
+  assign status_walk = pipeline_busy | (tile_state == TILE_DRAIN) | ((tile_state == TILE_READOUT) & !readout_seen);
+  assign status_clear = clear_waiting;
 
   assign count_update = slot_valid[0];
 
