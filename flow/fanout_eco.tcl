@@ -38,13 +38,17 @@ if {[llength $splits]} {
     lassign $entry net driver loads
     set inst [$driver getInst]
     set master [$inst getMaster]
-    set input ""
+    # each input pin of a copy joins the net of the same pin on the driver
+    set inputs [dict create]
     foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+      if {![$iterm isInputSignal]} { continue }
+      set input [$iterm getNet]
+      if {$input eq "NULL"} { error "fanout: [$inst getName]/[[$iterm getMTerm] getName] has no net" }
+      dict set inputs [[$iterm getMTerm] getName] $input
+      dict set reroute [$input getName] $input
     }
-    if {$input eq "" || $input eq "NULL"} { error "fanout: [$inst getName] has no input net" }
+    if {![dict size $inputs]} { error "fanout: [$inst getName] has no input net" }
     dict set reroute [$net getName] $net
-    dict set reroute [$input getName] $input
 
     # loads ordered west to east, then cut into equal groups; the first stays on the driver
     set placed {}
@@ -72,7 +76,7 @@ if {[llength $splits]} {
       set branch [odb::dbNet_create $block [$net getName]_split$group]
       $branch setSigType [$net getSigType]
       foreach iterm [$copy getITerms] {
-        if {[$iterm isInputSignal]} { $iterm connect $input }
+        if {[$iterm isInputSignal]} { $iterm connect [dict get $inputs [[$iterm getMTerm] getName]] }
         if {[$iterm isOutputSignal]} { $iterm connect $branch }
       }
       foreach member $members {
