@@ -165,7 +165,7 @@ increments once for each of these events:
 
 - a sample beat with ``s_axis_tlast`` high before the 512th sample beat (early ``tlast``),
 - a 512th sample beat with ``s_axis_tlast`` low (late ``tlast``); the beats that follow are discarded up to the
-  next header beat,
+  next header beat and belong to no ping, so a beat with ``s_axis_tlast`` high among them is a further event,
 - a header beat while a ping is incomplete (the incomplete ping is dropped and the new header starts a ping),
 - a sample beat with ``s_axis_tlast`` high that belongs to no ping (a missing header); sample beats outside a
   ping are discarded.
@@ -176,13 +176,14 @@ still takes place. Such a tile end takes a place in the ping queue, in arrival o
 Flow control
 ~~~~~~~~~~~~
 
-The segment memories hold two pings. ``s_axis_tready`` is high whenever a ping-pong half is free or the ping
-being received has a half. It is low while the core is in reset, until its reset synchronizer has released, and
-while both halves hold pings that wait for the walker. A ping's half is freed once the last sample read of its
-walk has been made. Sample reads are made at one stage of the walk pipeline, after the range and its square
-root, and the half is freed in the cycle after the ping's last read, so a sample written into the half for a
-later ping is never read for an earlier one, however late in the walk the earlier ping's lowest range bins are
-read. Pings that arrive during a readout, or while ``RUN`` is 0, are received and held until the
+The segment memories hold two pings, and the ping queue holds two entries, each a ping or the tile end of a
+dropped ping. ``s_axis_tready`` is high whenever a ping-pong half is free or the ping being received has a half.
+It is low while the core is in reset, until its reset synchronizer has released, while both halves hold pings
+that wait for the walker, or while both queue entries are taken. Sample reads are made at one stage of the walk
+pipeline, after the range and its square root. A ping's half is freed in the cycle after the ping's last slot,
+an empty one included, has passed that stage, so a ping whose footprint ends in k empty rows keeps its half k
+cycles longer. A sample written into the half for a later ping is never read for an earlier one, however late
+in the walk the earlier ping's lowest range bins are read. Pings that arrive during a readout, or while ``RUN`` is 0, are received and held until the
 walker takes them.
 
 Backprojection
@@ -205,8 +206,16 @@ with ``lo`` raised to at least 0 and ``hi`` lowered to at most 31. A row is empt
 The walker takes pings in arrival order and walks each in serpentine order: row ``row_first`` from ``lo`` to
 ``hi``, the next row from ``hi`` to ``lo``, and so on, alternating by ``d[0]``. The walk uses issue slots, one
 per ``clk`` cycle. A pixel takes one slot, an empty row of the footprint takes one empty slot, and the first
-pixel of a row follows the last pixel of the previous row in the next slot. The first pixel of a ping takes the
-slot after the previous ping's last pixel whenever the ping has been received by then (back-to-back pings).
+pixel of a row follows the last pixel of the previous row in the next slot. A ping's first slot, a pixel or an
+empty row, follows the previous ping's last slot when the ping has been received by then, that is, when its last
+sample beat was taken six or more cycles before that slot (back-to-back pings). Otherwise its first slot comes
+six or seven cycles after that beat.
+
+The walker generates footprint rows one row ahead of the walk and takes the next ping as soon as it has generated
+every row of the ping before. For a ping of two or more rows that is in the slot before its second-to-last row
+starts, up to two rows before its last slot (64 slots for rows of 32 pixels, plus bubbles), and for a ping of
+one row it is in the cycle after that ping was taken. ``STATUS.HELD`` drops at the take, and ``RUN`` at 0 and
+``RESYNC`` act only on pings not yet taken.
 The walker takes no ping while ``RUN`` is 0, during the initialization after a core reset or after the discard
 of ``RESYNC``, or from the end of a tile's last ping until its readout has ended. A tile's first ping is taken
 only once the previous tile's last pixel has left the interferometry pipeline for the output buffer, and only
@@ -298,7 +307,8 @@ channels' values of one pixel. Tile values are first rounded to 12 bits:
    v12 = sat12((v + (1 << (READ_SHIFT - 1))) >> READ_SHIFT)     for READ_SHIFT > 0
    v12 = sat12(v)                                               for READ_SHIFT = 0
 
-with ``sat12`` limiting to -2048 to 2047, for I and Q of each channel (``a0 + j b0`` and ``a1 + j b1``). The
+with ``sat12`` limiting to -2048 to 2047 and the rounding add made exactly, without the 32-bit wrap of the
+tile words, for I and Q of each channel (``a0 + j b0`` and ``a1 + j b1``). The
 cross-channel conjugate product is
 
 ::
@@ -364,7 +374,7 @@ second cycle in both passes, and ``READOUT_CYCLES`` is 4,096. ``READOUT_CYCLES``
 first read to the last cycle of the last read's slot. The last output beat follows the last read after the
 pipeline latency given in the specification. While ``m_axis_tready`` is low the second pass stops issuing
 reads once its output buffer cannot take the pixels in flight, and ``READOUT_CYCLES`` grows by no more than
-the refused cycles. With a beat taken every N cycles it is at most 1,024 (N + 1) at 12 stages, for example 3,038
+the refused cycles, those in which ``m_axis_tvalid`` is high and ``m_axis_tready`` low. With a beat taken every N cycles it is at most 1,024 (N + 1) at 12 stages, for example 3,038
 at N = 2 and 4,020 at N = 3 (*Specification*, section *Tile banking and readout*). Release 2.0, with a shorter
 output buffer, read 3,848 and 4,768. No pixel is lost or sent twice.
 
@@ -389,17 +399,24 @@ ignore writes.
    * - 0x004
      - ``CONTROL``
      - RW
-     - bit 0 ``RUN`` (reset 0): the walker takes pings. Bit 1 ``CLEAR``: writing 1 clears the performance
-       counters and ``MALFORMED_COUNT``, reads 0. Bit 2 ``COMMIT``: writing 1 commits the staged register set,
+     - bit 0 ``RUN`` (reset 0): the walker takes pings. Bit 1 ``CLEAR``: writing 1 clears the six counters at
+       0x040 to 0x054, reads 0. Bit 2 ``COMMIT``: writing 1 commits the staged register set,
        reads 0. Bit 3 ``RESYNC``: writing 1 discards pings up to the next tile end (see Resets), reads 0.
    * - 0x008
      - ``STATUS``
      - RO
-     - bit 0 ``INIT``: the tile memories are being zeroed, after a core reset or a discard. Bit 1 ``WALK``: a
-       ping is being walked or its updates are in flight. Bit 2 ``READOUT``: a readout is in progress. Bits 4:3
-       ``HELD``: pings received and not yet walked (0 to 2). Bit 5 ``STAGED``: a committed set waits for its
-       tile. Bit 6 ``CHANGED``: a set register has been written since the last commit. Bit 7 ``RESYNC``: pings
-       are being discarded up to the next tile end.
+     - bit 0 ``INIT``: the tile memories are being zeroed, after a core reset or a discard, or the zeroing
+       after a discard waits for the walk and the readout to end. Bit 1 ``WALK``: a ping is being walked, its
+       updates are in flight, or its tile has ended and the readout has not yet started. Bit 2 ``READOUT``: a
+       readout is in progress. It clears at the end of the readout's reads and clears, when up to about 49 of
+       the tile's last pixels can still be in the interferometry pipeline and the output buffer if
+       ``m_axis_tready`` is low. Bits 4:3 ``HELD``: pings received and not yet taken by the walker (0 to 2). A
+       tile end of a dropped ping that waits in the queue is not counted and shows in no bit. Bit 5 ``STAGED``:
+       a committed set waits for its tile. Bit 6 ``CHANGED``: a set register has been written since the last
+       commit. Bit 7 ``RESYNC``: pings are being discarded up to the next tile end. A ping is received two
+       cycles after its last sample beat is taken. From then until its walk has ended, and for a tile's last ping
+       until the tile's readout has ended, at least one of ``HELD``, ``WALK`` and ``READOUT`` is set. From the
+       end of a discard until its zeroing pass ends, ``WALK``, ``READOUT`` or ``INIT`` is set.
    * - 0x010
      - ``PITCH``
      - RW
@@ -432,7 +449,7 @@ ignore writes.
    * - 0x04C
      - ``PING_COUNT``
      - RO
-     - pings walked
+     - pings taken by the walker, with or without pixels. Dropped and discarded pings are not counted.
    * - 0x050
      - ``MALFORMED_COUNT``
      - RO
@@ -468,7 +485,8 @@ cycle in which a tile's first entry is taken applies to the next tile. After a c
 reset values and both flags are clear.
 
 Counters are 32 bits, wrap, and are cleared by a core reset and by ``CLEAR``. A ``CLEAR`` in the cycle of an
-increment clears the counter. ``READOUT_CYCLES`` and ``TILE_COUNT`` change when a readout ends.
+increment clears the counter. ``READOUT_CYCLES`` and ``TILE_COUNT`` change when a readout ends, in the cycle after
+``STATUS.READOUT`` clears.
 
 Register bridge
 ~~~~~~~~~~~~~~~
@@ -493,8 +511,9 @@ Every register lies in the core domain and is reached through the bridge. A tran
 
 An ERROR takes two cycles (``hreadyout`` low then high, ``hresp`` high in both). The number of wait states of a
 bridged access depends on the phase of the two clocks and lies between 3 and 7 ``hclk`` cycles. A bridged access
-is answered after at most seven wait states. A read whose address phase starts two or more ``hclk`` cycles after
-the previous bridged access ended is answered after at most four, and such a write after at most five. A write to a read-only register is answered OKAY and has no effect. ``hreadyout`` is high during a
+is answered after at most seven wait states. The bridge is idle for an access whose address phase starts two or
+more ``hclk`` cycles after the previous bridged access ended. A read to the idle bridge is answered after at most
+four wait states, and a write after at most five. A write to a read-only register is answered OKAY and has no effect. ``hreadyout`` is high during a
 fabric reset and whenever no transfer is pending.
 
 The core side performs each bridged access in one ``clk`` cycle, the cycle of the access. With the bridge idle,
@@ -543,10 +562,12 @@ held. The discard of ``RESYNC`` takes each entry in the first cycle in which it 
      - no effect: the discard still ends at that entry, and ``STATUS.RESYNC`` clears. A ``RESYNC`` one cycle
        later starts a new discard.
    * - ``RESYNC`` while a ping is walked, and while the next ping arrives on the input
-     - The ping being walked completes its walk. Held pings, and pings still arriving, are discarded up to the
-       next tile end, and the tile after the discard starts from zero.
+     - Pings already taken complete their walks, and pings not yet taken, and pings still arriving, are
+       discarded up to the next tile end. The tile after the discard starts from zero.
    * - a write to ``RUN`` while a ping is walked
-     - the walk ends normally. ``RUN`` at 0 holds the next ping.
+     - the walk ends normally. ``RUN`` at 0 holds the next ping not yet taken.
+   * - ``RESYNC`` or a write to ``RUN`` in the cycle in which a ping other than a tile's first is taken
+     - the ping stays taken, and the request acts from the next entry
    * - ``CLEAR`` and a counter increment in one cycle
      - the counter reads 0 afterwards. A ``CLEAR`` one cycle before the increment leaves the counter at 1.
    * - a read in the cycle in which a counter increments or a ``STATUS`` bit changes
@@ -589,9 +610,14 @@ edge of ``clk`` after ``rst_n`` is released.
      - 4 ``hclk`` + 2 ``clk`` periods
      - Clears the core domain: registers to reset values, counters, held pings, walk and readout. The output
        stream drops ``m_axis_tvalid`` (a beat in progress is lost), ``s_axis_tready`` is low, and bridged
-       accesses are answered with ERROR and have no effect. After release the tile memories are zeroed (512
-       cycles, ``STATUS.INIT``), during which pings are received but not walked. The register set returns to
-       its reset values in both copies.
+       accesses are answered with ERROR and have no effect. An access in progress when ``rst_n`` is asserted
+       is answered with ERROR and has no effect, or with OKAY if the core side performed it before the reset.
+       In ``func`` mode ``s_axis_tready`` rises at the third rising edge of ``clk`` after the release, or the
+       fourth if the release comes too close to the first. The 512-cycle zeroing of the tile memories runs from
+       the release of the core reset synchronizer, two ``clk`` edges after ``rst_n`` rises, and ``STATUS.INIT``
+       is set from the reset until it ends. Pings are received but not walked meanwhile. Bridged accesses are
+       answered with ERROR for at most six ``hclk`` cycles after the release. The register set returns to its
+       reset values in both copies.
    * - ``hresetn`` alone
      - 4 ``hclk`` + 4 ``clk`` periods
      - Clears the AHB-Lite slave and the fabric half of the bridge. A pending write that has reached the core

@@ -148,10 +148,12 @@ The address comparisons for forwarding are made one stage earlier, so only the s
 built from two-input muxes and AND-OR gates, because the four-input mux is not in the cell subset.
 
 The walker holds a pixel for one slot (a bubble) exactly when the pixel needs a read and the write-back landing
-in that slot goes to the same bank. It decides this from the banks and addresses of its last three issues. A run
-of pings whose footprints are one to three pixels wide therefore costs no bubble. The bench and the reference
-model count bubbles by this rule, and on the sustained workload bank-conflict bubbles must be at most 10% of
-update cycles.
+in that slot goes to the same bank. It decides this from the banks and addresses of its last three issues. An update
+of a pixel issued one, two or three slots earlier needs no read, so it never costs a bubble. The bench and the
+reference model count bubbles by this rule, and on the sustained workload bank-conflict bubbles must be at most
+10% of update cycles. The sustained workload runs at ``PITCH`` 8 and ``FOOTPRINT`` (-3, 3, -7, 9): a tile of 48
+pings on rows 0 to 31 whose centre moves half a column a ping, then a tile of 16 pings on rows 2 to 29 whose
+centre moves one column a ping.
 
 Tile banking and readout
 ------------------------
