@@ -23,7 +23,7 @@ KIT_VIEWS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(KI
 FLOW_COMMON := $(FLOW)/common.tcl $(FLOW)/settings.tcl $(FLOW)/rc.tcl
 FLOW_ENV := FLOW_DIR=$(FLOW) KIT_DIR=$(KIT) OUT_DIR=$(BUILD) TOP=$(TOP) SDC_FUNC=$(FLOW)/bpp_func.sdc TMPDIR=/tmp
 
-.PHONY: rc-fit handoff abstract-check abstract-check-fails clock-check clock-check-fails all kit synth floorplan scan pdn place reports cts cts-reports groute route eco macro-antenna fanout finish check-cells check-cells-fails check-placed \
+.PHONY: rc-fit handoff abstract-check abstract-check-fails clock-check clock-check-fails all kit synth floorplan scan pdn place reports cts cts-reports groute route eco macro-antenna fanout strict-antenna finish check-cells check-cells-fails check-placed \
   check-placed-fails check-floorplan check-floorplan-fails spare-cells-fails signoff-early signoff-config ci-place clean-flow FORCE
 all: place
 
@@ -194,17 +194,19 @@ $(BUILD)/6_fanout.odb: $(STAMPS)/fanout.hash
 
 fanout: $(BUILD)/6_fanout.odb
 
-# 12 final database, netlist and GDS
+# 12 gates over the stricter antenna deck (stage 12 in mk/antenna.mk)
+
+# 13 final database, netlist and GDS
 KIT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
 STREAM_LEFS := $(abspath $(KIT)/sg13g2_tech.lef $(KIT)/sg13g2_stdcell_subset.lef) \
   $(foreach macro,$(MACROS),$(KIT_ROOT)/sg13g2_sram/lef/$(macro).lef)
 STREAM_GDS := $(KIT_ROOT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT_ROOT)/sg13g2_sram/gds/$(macro).gds)
 
-$(STAMPS)/finish.hash: FORCE $(BUILD)/6_fanout.odb
-	$(call stamp,$(BUILD)/6_fanout.odb $(FLOW)/finish.tcl scripts/stream_gds.py $(FLOW_COMMON))
+$(STAMPS)/finish.hash: FORCE $(BUILD)/6_strict.odb
+	$(call stamp,$(BUILD)/6_strict.odb $(FLOW)/finish.tcl scripts/stream_gds.py $(FLOW_COMMON))
 
 $(BUILD)/6_final.gds: $(STAMPS)/finish.hash
-	$(call run,finish,$(FLOW_ENV) IN_ODB=$(BUILD)/6_fanout.odb $(OPENROAD) -no_init -exit $(FLOW)/finish.tcl)
+	$(call run,finish,$(FLOW_ENV) IN_ODB=$(BUILD)/6_strict.odb $(OPENROAD) -no_init -exit $(FLOW)/finish.tcl)
 	$(call run,gds,klayout -b -r scripts/stream_gds.py -rd in_def=$(BUILD)/6_final.def -rd top=$(TOP) \
 	  -rd out=$(BUILD)/6_final.gds -rd tech=$(KIT_TECH)/sg13g2.lyt -rd layer_map=$(KIT_TECH)/sg13g2.map \
 	  -rd lefs="$(STREAM_LEFS)" -rd gds="$(STREAM_GDS)")

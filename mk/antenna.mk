@@ -39,3 +39,27 @@ antenna-strict-fails: $(ANTENNA_STRICT)/strict.drc $(HANDOFF)/$(TOP).lef
 	  bash scripts/expect_failure.sh antenna-strict-fails tests/cases/$$case.txt $$out.log \
 	    $(ANTENNA_PYTHON) scripts/check_antenna_report.py $$out.lyrdb || exit 1; \
 	done
+
+# 12 gates that the stricter deck flags on the GDS of the fanout stage's database; each flagged cell's input nets
+# take a diode beside it. About 40 minutes, nearly all of it the deck on one core.
+STRICT_STAGE := $(BUILD)/strict
+
+$(STAMPS)/strict_antenna.hash: FORCE $(BUILD)/6_fanout.odb $(ANTENNA_STRICT)/strict.drc
+	$(call stamp,$(BUILD)/6_fanout.odb $(ANTENNA_STRICT)/strict.drc $(FLOW)/strict_antenna_eco.tcl $(FLOW)/macro_antenna.tcl \
+	  $(FLOW)/write_def.tcl scripts/stream_gds.py scripts/strict_antenna_points.py $(FLOW_COMMON))
+
+$(BUILD)/6_strict.odb: $(STAMPS)/strict_antenna.hash
+	@mkdir -p $(STRICT_STAGE)
+	@rm -f $(STRICT_STAGE)/6_fanout.lyrdb $(STRICT_STAGE)/points.txt
+	$(call run,strict_def,$(FLOW_ENV) IN_ODB=$(BUILD)/6_fanout.odb OUT_DEF=$(STRICT_STAGE)/6_fanout.def $(OPENROAD) -no_init -exit $(FLOW)/write_def.tcl)
+	$(call run,strict_gds,$(KLAYOUT) -b -r scripts/stream_gds.py -rd in_def=$(STRICT_STAGE)/6_fanout.def -rd top=$(TOP) \
+	  -rd out=$(STRICT_STAGE)/6_fanout.gds -rd tech=$(KIT_TECH)/sg13g2.lyt -rd layer_map=$(KIT_TECH)/sg13g2.map \
+	  -rd lefs="$(STREAM_LEFS)" -rd gds="$(STREAM_GDS)")
+	$(call run,strict_deck,$(KLAYOUT) -b -r $(ANTENNA_STRICT)/strict.drc -rd input=$(abspath $(STRICT_STAGE))/6_fanout.gds \
+	  -rd topcell=$(TOP) -rd report=$(abspath $(STRICT_STAGE))/6_fanout.lyrdb)
+	$(call run,strict_points,$(PYTHON) scripts/strict_antenna_points.py $(STRICT_STAGE)/6_fanout.lyrdb $(TOP) $(STRICT_STAGE)/points.txt)
+	$(call run,strict_antenna,$(FLOW_ENV) IN_ODB=$(BUILD)/6_fanout.odb STRICT_POINTS=$(STRICT_STAGE)/points.txt \
+	  OUT_ODB=$(BUILD)/6_strict.odb $(OPENROAD) -no_init -exit $(FLOW)/strict_antenna_eco.tcl)
+
+.PHONY: strict-antenna
+strict-antenna: $(BUILD)/6_strict.odb
