@@ -70,7 +70,7 @@
       "+test=bubbles,forwarding",
       "+test=scan +seed=1",
       "+test=tiles",
-      "+test=drain,halves,cut",
+      "+test=drain,halves,cut,ready_gap,status_gap",
       "+test=release,sets,resync,collide,resync_walk,next_tile"
     ],
     "timescale": "1ns/1ps"

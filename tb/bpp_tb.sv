@@ -2195,6 +2195,339 @@ module bpp_tb;
 
   `include "bpp_review.svh"
 
+  // each cycle in which s_axis_tready is low is named by the beat offered then, or by the cycle of the gap
+  localparam int FALL_WATCH = 200;
+
+  int gap_count = 0;
+  logic gap_watch = 1'b0;
+  int gap_base = 0;
+  int gap_cycle = 0;
+  int gap_low_cycles = 0;
+  string gap_low_list = "";
+
+  always @(negedge clk)
+    if (gap_watch && !s_axis_tready) begin
+      if (gap_low_cycles < 8)
+        gap_low_list = {gap_low_list, gap_cycle > 0 ? $sformatf(" gap cycle %0d", gap_cycle)
+                        : beats_sent == gap_base ? " header" : $sformatf(" sample %0d", beats_sent - gap_base - 1)};
+      gap_low_cycles++;
+    end
+
+  // header and samples 0 to 510 back to back, s_axis_tvalid low for gap cycles, then sample 511
+  task automatic send_late_last(input int gap, input string what);
+    logic [31:0] noise;
+    logic accepted;
+    int fall;
+    noise = random32();
+    clk_step();
+    gap_base = beats_sent;
+    gap_cycle = 0;
+    gap_low_cycles = 0;
+    gap_low_list = "";
+    gap_watch = 1'b1;
+    send_beat(empty_header(1'b1), 1'b1, noise[0], 0, 1'b0, accepted);
+    for (int k = 0; k < 511; k++)
+      send_beat({random32(), random32()}, 1'b0, 1'b0, 0, 1'b0, accepted);
+    drive_stream_idle();
+    for (int i = 1; i <= gap; i++) begin
+      gap_cycle = i;
+      clk_step();
+    end
+    gap_cycle = 0;
+    send_beat({random32(), random32()}, 1'b0, 1'b1, 0, 1'b0, accepted);
+    gap_watch = 1'b0;
+    drive_stream_idle();
+    if (gap_low_cycles > 0)
+      fail($sformatf("%s: s_axis_tready low in %0d cycles from the header to the last sample beat, at%s", what,
+                     gap_low_cycles, gap_low_list));
+
+    // both halves are full from the cycle after the last sample beat
+    fall = 0;
+    for (int i = 1; i <= FALL_WATCH; i++) begin
+      @(negedge clk);
+      if (!s_axis_tready && fall == 0)
+        fall = i;
+      else if (s_axis_tready && fall > 0) begin
+        fail($sformatf("%s: s_axis_tready high again %0d cycles after the last sample beat, with both halves full",
+                       what, i));
+        break;
+      end
+    end
+    if (fall != 1)
+      fail($sformatf("%s: s_axis_tready %s after the last sample beat, expected low from the next cycle", what,
+                     fall == 0 ? $sformatf("still high %0d cycles", FALL_WATCH) : $sformatf("fell %0d cycles", fall)));
+    $display("%s: s_axis_tready low in %0d cycles up to the last sample beat, and from cycle %0d after it", what,
+             gap_low_cycles, fall);
+  endtask
+
+  // ping P held in one half, by a running readout or by RUN at 0, and ping Q into the other
+  task automatic gap_scenario(input logic run, input int gap);
+    logic [31:0] status;
+    longint start;
+    string what;
+    what = $sformatf("ready_gap, RUN %0d, gap of %0d", run, gap);
+    read_counters();
+    for (int i = 0; i < counter_count; i++)
+      counter_base[i] = counter_values[i];
+    arm_zero_tile();
+    if (run) begin
+      expect_total = 2 * TILE_BEATS;
+      send_empty_ping(1'b1, 1);
+      start = cycle;
+      do
+        read_okay(ADDR_STATUS, status);
+      while (!status[2] && cycle - start < 500);
+    end else begin
+      write_okay(ADDR_CONTROL, 32'h0);
+    end
+    send_empty_ping(1'b0, 1);
+    read_okay(ADDR_STATUS, status);
+    if (status[4:3] != 2'd1 || status[2] != run)
+      fail($sformatf("%s: STATUS %h before ping Q, expected one ping held%s", what, status,
+                     run ? " during a readout" : ""));
+    send_late_last(gap, what);
+    read_okay(ADDR_STATUS, status);
+    if (status[4:3] != 2'd2 || status[2] != run)
+      fail($sformatf("%s: STATUS %h after ping Q, expected two pings held%s", what, status,
+                     run ? " during a readout" : ""));
+    if (!run)
+      write_okay(ADDR_CONTROL, RUN);
+    counter_base[PING_COUNT] += run ? 2 : 1;
+    counter_base[TILE_COUNT] += run ? 1 : 0;
+    finish_zero_tile(what);
+  endtask
+
+  // test: s_axis_tready while a ping's last sample beat comes late, with the other half held
+  task automatic test_ready_gap();
+    power_up(1'b0);
+    wait_init_done();
+    program_zero_tile();
+    for (int run = 1; run >= 0; run--)
+      for (int gap = 1; gap <= gap_count; gap++)
+        gap_scenario(run[0], gap);
+  endtask
+
+  // a STATUS read against the last sample beat of a ping whose other beats have been sent, aimed as in
+  // aimed_collision but with the address phase ending STATUS_LEAD hclk edges ahead, far enough for the largest
+  // offset. The beat is taken at the edge that ends cycle t, and the cycle of the access is t + offset
+  localparam int STATUS_LEAD = 24;
+  localparam logic [31:0] BUSY_BITS = 32'h0000_001E;
+  localparam logic [31:0] DISCARD_BITS = 32'h0000_0087;
+
+  int offset_low = 0;
+  int offset_high = 0;
+  logic [31:0] offset_status [0:63];
+  logic offset_covered [0:63];
+
+  task automatic aimed_status(input int offset, input logic [63:0] data, input string what, output logic [31:0] status,
+                              output longint beat_edge);
+    real request_time;
+    longint access_edge;
+    logic taken;
+    logic early;
+    bus_acquire();
+    wait_hclk(AIM_IDLE);
+    forever begin
+      @(posedge hclk);
+      request_time = $realtime + real'(STATUS_LEAD) * HCLK_PERIOD;
+      if (clk_edge_distance(request_time) >= AIM_CLEARANCE)
+        break;
+    end
+    access_edge = clk_edge_after(request_time) + 2;
+    beat_edge = access_edge - longint'(offset);
+    early = cycle >= beat_edge;
+    plan_add(1'b1, NONSEQ, 1'b0, ADDR_STATUS, 3'd2, '0, 1'b0, 1'b0, '0, '0);
+    taken = 1'b0;
+    fork
+      begin
+        wait_hclk(STATUS_LEAD - 1);
+        ahb_execute(1'b1);
+      end
+      begin
+        if (!early) begin
+          wait (cycle == beat_edge);
+          #(DRIVE_DELAY);
+          s_axis_tdata <= data;
+          s_axis_tuser <= 1'b0;
+          s_axis_tlast <= 1'b1;
+          s_axis_tvalid <= 1'b1;
+          @(posedge clk);
+          taken = s_ready_q && rst_n;
+          #(DRIVE_DELAY);
+          drive_stream_idle();
+        end
+      end
+    join
+    status = transfers[0].rdata;
+    offset_covered[offset - offset_low] = !early && taken && transfers[0].done && !transfers[0].error;
+    offset_status[offset - offset_low] = status;
+    if (early)
+      fail($sformatf("%s: beat edge %0d already passed at cycle %0d", what, beat_edge, cycle));
+    else if (!taken)
+      fail($sformatf("%s: last sample beat not taken at its clk edge", what));
+    if (!transfers[0].done || transfers[0].error)
+      fail($sformatf("%s: read of STATUS answered %s", what, outcome_name(transfers[0].done)));
+    bus_release();
+  endtask
+
+  task automatic send_head_zero(input logic [63:0] header);
+    logic accepted;
+    send_beat(header, 1'b1, 1'b0, 1, 1'b0, accepted);
+    for (int k = 0; k < 511; k++)
+      send_beat(64'h0, 1'b0, 1'b0, 0, 1'b0, accepted);
+    drive_stream_idle();
+  endtask
+
+  // offsets read, with each STATUS value, and the number of offsets 0 to 40 covered
+  task automatic offset_summary(input string what);
+    string line;
+    int covered;
+    line = "";
+    covered = 0;
+    for (int k = offset_low; k <= offset_high; k++) begin
+      line = {line, $sformatf(" %0d:%02h", k, offset_status[k - offset_low][7:0])};
+      if (k >= 0 && k <= 40 && offset_covered[k - offset_low])
+        covered++;
+    end
+    $display("status_gap: %s, STATUS at t+k, k:value,%s", what, line);
+    $display("status_gap: %s, %0d of the offsets 0 to 40 covered", what, covered);
+    if (covered < 41)
+      fail($sformatf("%s: %0d of the offsets 0 to 40 covered, expected 41", what, covered));
+  endtask
+
+  // one-pixel ping that ends its tile, read at each offset from its last sample beat; zero samples keep the
+  // tile at zero
+  task automatic status_walk_sweep();
+    logic [63:0] header;
+    logic [31:0] status;
+    longint beat_edge;
+    int first_held;
+    int first_busy;
+    int scenarios;
+    string what;
+    write_okay(ADDR_PITCH, 32'd8);
+    write_okay(ADDR_FOOTPRINT, 32'h0);
+    program_zero_tile();
+    read_counters();
+    for (int i = 0; i < counter_count; i++)
+      counter_base[i] = counter_values[i];
+    header = {1'b1, 5'd3, 5'd3, 7'd10, 11'd100, 11'd100, 12'd0, 12'd40};
+    first_held = offset_high + 1;
+    first_busy = offset_high + 1;
+    scenarios = 0;
+    for (int k = offset_low; k <= offset_high; k++) begin
+      what = $sformatf("status_gap, STATUS at t+%0d of a one-pixel ping", k);
+      write_okay(ADDR_CONTROL, RUN | COMMIT);
+      arm_zero_tile();
+      send_head_zero(header);
+      aimed_status(k, 64'h0, what, status, beat_edge);
+      if (status[4:3] != 2'd0 && first_held > offset_high)
+        first_held = k;
+      if ((status & BUSY_BITS) != 0 && first_busy > offset_high)
+        first_busy = k;
+      if (k > first_busy && (status & BUSY_BITS) == 0)
+        fail($sformatf("%s: STATUS %h, none of HELD, WALK and READOUT, which were seen from t+%0d", what, status,
+                       first_busy));
+      if ((status & DISCARD_BITS & ~BUSY_BITS) != 0)
+        fail($sformatf("%s: STATUS %h shows INIT or RESYNC", what, status));
+      wait_output_done(what);
+      wait_clk(50);
+      wait_idle(what);
+      shadow_tile_taken();
+      expect_mode = 0;
+      scenarios++;
+    end
+    offset_summary("one-pixel walk and readout");
+    $display("status_gap: HELD, WALK or READOUT first seen at t+%0d, HELD at t+%0d", first_busy, first_held);
+    if (first_busy < 2 || first_busy > 3)
+      fail($sformatf("status_gap: HELD, WALK or READOUT first seen at t+%0d, expected t+2 or t+3", first_busy));
+    read_counters();
+    if (counter_values[PING_COUNT] != counter_base[PING_COUNT] + 32'(scenarios)
+        || counter_values[TILE_COUNT] != counter_base[TILE_COUNT] + 32'(scenarios)
+        || counter_values[UPDATE_CYCLES] != counter_base[UPDATE_CYCLES] + 32'(scenarios))
+      fail($sformatf("status_gap: PING_COUNT, TILE_COUNT and UPDATE_CYCLES moved by %0d, %0d and %0d over %0d tiles",
+                     counter_values[PING_COUNT] - counter_base[PING_COUNT],
+                     counter_values[TILE_COUNT] - counter_base[TILE_COUNT],
+                     counter_values[UPDATE_CYCLES] - counter_base[UPDATE_CYCLES], scenarios));
+  endtask
+
+  // RESYNC, then one ping with last set, which ends the discard; STATUS read at each offset from its last sample
+  // beat, then polled until the zeroing pass has ended
+  task automatic status_discard_sweep(input logic staged);
+    logic [31:0] status;
+    logic [31:0] expected;
+    longint beat_edge;
+    logic init_seen;
+    int pass_end;
+    int pass_min;
+    int pass_max;
+    string what;
+    string setting;
+    setting = staged ? "with a set staged" : "with no set staged";
+    if (staged)
+      write_okay(ADDR_CONTROL, RUN | COMMIT);
+    read_counters();
+    for (int i = 0; i < counter_count; i++)
+      counter_base[i] = counter_values[i];
+    pass_min = 1 << 30;
+    pass_max = 0;
+    for (int k = offset_low; k <= offset_high; k++) begin
+      what = $sformatf("status_gap, STATUS at t+%0d of a discard %s", k, setting);
+      write_okay(ADDR_CONTROL, RUN | RESYNC);
+      send_head(empty_header(1'b1), 511);
+      aimed_status(k, {random32(), random32()}, what, status, beat_edge);
+      if ((status & DISCARD_BITS) == 0)
+        fail($sformatf("%s: STATUS %h, none of RESYNC, WALK, READOUT and INIT", what, status));
+      init_seen = status[0];
+      forever begin
+        read_okay(ADDR_STATUS, status);
+        if (status[0])
+          init_seen = 1'b1;
+        else if (init_seen)
+          break;
+        if ((status & DISCARD_BITS) == 0) begin
+          fail($sformatf("%s: STATUS %h about t+%0d, none of RESYNC, WALK, READOUT and INIT", what, status,
+                         cycle - beat_edge));
+          break;
+        end
+        if (cycle - beat_edge > 2000) begin
+          fail($sformatf("%s: STATUS %h at t+%0d, zeroing pass not ended", what, status, cycle - beat_edge));
+          break;
+        end
+      end
+      pass_end = int'(cycle - beat_edge);
+      if (pass_end < pass_min)
+        pass_min = pass_end;
+      if (pass_end > pass_max)
+        pass_max = pass_end;
+      if (init_seen && !status[0] && (pass_end < 512 || pass_end > 800))
+        fail($sformatf("%s: INIT seen clear at t+%0d, expected a pass of 512 cycles after the discard", what,
+                       pass_end));
+      shadow[ADDR_STATUS[11:2]][RESYNC_BIT] = 1'b0;
+      expected = {26'b0, staged, 5'b0};
+      if (status != expected)
+        fail($sformatf("%s: STATUS %h after the zeroing pass, expected %h", what, status, expected));
+    end
+    offset_summary({"discard ", setting});
+    $display("status_gap: discard %s, INIT seen clear at t+%0d to t+%0d", setting, pass_min, pass_max);
+    read_counters();
+    if (counter_values[PING_COUNT] != counter_base[PING_COUNT]
+        || counter_values[TILE_COUNT] != counter_base[TILE_COUNT])
+      fail($sformatf("status_gap: discard %s, PING_COUNT moved by %0d and TILE_COUNT by %0d", setting,
+                     counter_values[PING_COUNT] - counter_base[PING_COUNT],
+                     counter_values[TILE_COUNT] - counter_base[TILE_COUNT]));
+  endtask
+
+  // test: STATUS never reads idle while a ping is on its way through, nor between a discard and its zeroing pass
+  task automatic test_status_gap();
+    power_up(1'b0);
+    wait_init_done();
+    status_walk_sweep();
+    status_discard_sweep(1'b0);
+    status_discard_sweep(1'b1);
+    zero_tile("status_gap, tile after the discards");
+  endtask
+
   // main
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2217,6 +2550,9 @@ module bpp_tb;
     burst_length = 8;
     access_tries = 40;
     tile_count = TILE_RUN;
+    gap_count = 3;
+    offset_low = -2;
+    offset_high = 44;
     hclk_offset = real'(random_range(100, 19900)) / 1000.0;
     if (test_name == "stress" || $test$plusargs("stress")) begin
       stress_input = 1'b1;
@@ -2261,6 +2597,8 @@ module bpp_tb;
           "cut": test_cut();
           "collide": test_collide();
           "resync_walk": test_resync_walk();
+          "ready_gap": test_ready_gap();
+          "status_gap": test_status_gap();
           default: test_case(item);
         endcase
       end
