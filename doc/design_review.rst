@@ -8,8 +8,8 @@ The plan was then fixed, and the *Specification* describes the fixed plan. A lat
 reviewed in the same way, and its findings are added below. R14 to R19 were found later by reading the plan and the
 requirements again, R20 to R26 by reading the results of the first whole sign-off run, R27 by the bench test of requests that meet,
 R28 by reading the clock slew of release 1.2, R29 by timing release 1.2's Liberty models against the block
-without a port driver, R30 by the stricter antenna deck on release 1.3's GDS, and R31 by the first sign-off of
-release 2.0.
+without a port driver, R30 by the stricter antenna deck on release 1.3's GDS, R31 by the first sign-off of
+release 2.0, and R32 to R35 on release 2.1 (below, with R14 to R17).
 
 .. list-table::
    :header-rows: 1
@@ -291,12 +291,13 @@ port budgets       about 4.8 ns remain inside the block for stream inputs and 10
 static IR drop     the grid holds the drop within 3% per rail
 ================== ==========================================================================================
 
-Release 2.0
------------
+Release 2.0 and later
+---------------------
 
 Release 2.0 builds the planned 12 CORDIC stages, so that a readout makes one read a cycle in both passes. The
 change was reviewed in the same way, and its findings form a series of their own, numbered R14 to R17 as the
-review numbered them. Release 2.1 changes only the output slice, to close R14.
+review numbered them. Release 2.1 changes only the output slice, to close R14. R32 to R35 were found on release
+2.1 and are closed by release 2.2.
 
 .. list-table::
    :header-rows: 1
@@ -345,3 +346,40 @@ review numbered them. Release 2.1 changes only the output slice, to close R14.
        1,799.28 um at a starting utilization of 0.5197, and again at release 2.1's (``a432551``), 2,430.72 x
        1,825.74 um at 0.5190.
      - ``make outline``, ``make check-floorplan``, the goal ``die_area_um2``
+   * - R32
+     - RUN 1, the next tile's first ping held in one half during a readout, and a second ping received into the
+       other half with ``s_axis_tvalid`` low for 1 to 3 cycles before its last sample beat. ``s_axis_tready``
+       fell for a cycle, and again every second cycle of the gap, although the ping being received had a half.
+     - low
+     - ``bpp_ingest`` closed ready once 511 samples were written, whether or not a beat was taken in that cycle.
+       The close now also needs ``s_axis_tvalid``, so it predicts only a beat that is taken.
+     - bench test ``ready_gap`` (gaps of 1, 2 and 3, the other half held by a readout or by ``RUN`` at 0), which
+       fails on release 2.1
+   * - R33
+     - One one-pixel ping that ends its tile, with STATUS read at each cycle from the ping's last sample beat:
+       0x00 at 4 cycles (between HELD and WALK) and at 29 (between WALK and READOUT). After a discard ending in
+       a ping with ``last`` set, neither RESYNC nor INIT was shown for a cycle.
+     - low
+     - WALK is the state of the cycle, not registered a cycle late, and also shows a tile end until its readout
+       has started. INIT also shows the zeroing that waits after a discard. The STATUS row of *Ports and
+       registers* states the rule.
+     - bench test ``status_gap`` (STATUS at every cycle from 2 before to 44 after the beat, for the walk and for
+       a discard, then until the zeroing ends), which fails on release 2.1
+   * - R34
+     - The fanout stage copied a driver over the fanout limit and joined every input of the copy to the
+       driver's last input net. A copied two-input gate would drive its share of the loads with another
+       function. Release 2.1's database had no driver over the limit.
+     - medium
+     - Each input pin of a copy joins the net of the same pin on the driver, and every input net of the driver
+       is routed again.
+     - a one-gate case (``sg13g2_nand2_2`` with twelve loads, routing stubbed) run once through the stage before
+       and after the fix; build scripts have no kept tests
+   * - R35
+     - On release 2.1's GDS the stricter antenna deck flagged 20 items at two gates (the ``D`` input of a capture
+       flop fed only by an SRAM output, and an input of a clock gate) that the sign-off's checker and the kit's
+       deck pass. The stricter deck counts only diffusion joined at or below each layer, and it follows an SRAM
+       output through the macro's own upper metal.
+     - medium
+     - A flow stage after the fanout stage (``strict-antenna``) runs the stricter deck on the stage's GDS and
+       places a diode against each flagged cell on each of its input nets.
+     - ``make antenna-strict``, ``make antenna-strict-fails``, both in ``make signoff``

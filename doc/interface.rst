@@ -214,8 +214,9 @@ six or seven cycles after that beat.
 The walker generates footprint rows one row ahead of the walk and takes the next ping as soon as it has generated
 every row of the ping before. For a ping of two or more rows that is in the slot before its second-to-last row
 starts, up to two rows before its last slot (64 slots for rows of 32 pixels, plus bubbles), and for a ping of
-one row it is in the cycle after that ping was taken. ``STATUS.HELD`` drops at the take, and ``RUN`` at 0 and
-``RESYNC`` act only on pings not yet taken.
+one row it is in the cycle after that ping was taken. ``STATUS.HELD`` stops counting a ping in the cycle after
+it is taken, or for a tile's first ping in the second cycle after. ``RUN`` at 0 and ``RESYNC`` act only on pings
+not yet taken.
 The walker takes no ping while ``RUN`` is 0, during the initialization after a core reset or after the discard
 of ``RESYNC``, or from the end of a tile's last ping until its readout has ended. A tile's first ping is taken
 only once the previous tile's last pixel has left the interferometry pipeline for the output buffer, and only

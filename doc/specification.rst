@@ -89,9 +89,10 @@ has 56,825 cells. Of the growth of 3,798 cells over release 1.4, 3,783 (345 of t
 ``bpp_interf``, whose pixel CORDIC unrolls 12 iterations in place of 6, each with its own register stage, and 15
 are in ``bpp_regs``, whose RTL did not change. That difference was not traced further. Release 2.1 deepens the
 output slice from 4 to 26 entries (see *Tile banking and readout*), which adds 1,887 cells and 794 flops in
-``bpp_emit`` and takes 70 cells from ``bpp_interf``. Its frozen synthesis, 58,642 cells, is the planned size. The
-size check reads the limits' ``cells``, which still names the 6-stage figure. At 58,642 the block is 11.3% above
-it, inside the check's bar of 79,050.
+``bpp_emit`` and takes 70 cells from ``bpp_interf``, 58,642 cells in all. Release 2.2 mends the input's ready
+and the STATUS bits, and its frozen synthesis, 58,628 cells, is the planned size. The size check reads the
+limits' ``cells``, which still names the 6-stage figure. At 58,628 the block is 11.2% above it, inside the check's
+bar of 79,050.
 
 .. list-table::
    :header-rows: 1
@@ -115,11 +116,16 @@ it, inside the check's bar of 79,050.
      - 8,008
      - frozen synthesis at ``CORDIC_STAGES`` 12 with a 4-entry output slice, RTL freeze ``732ea63`` (run
        record *Release 2.0*)
-   * - planned and measured, release 2.1
+   * - release 2.1
      - 58,642, with 5,201 tie cells counted apart
      - 8,802
      - frozen synthesis at ``CORDIC_STAGES`` 12 with a 26-entry output slice, RTL freeze ``a432551`` (run
        record *Release 2.1*)
+   * - planned and measured, release 2.2
+     - 58,628, with 5,201 tie cells counted apart
+     - 8,801
+     - frozen synthesis of release 2.1 with the ready and STATUS mends, RTL freeze ``c1f443a`` (run record
+       *Release 2.2*)
 
 Backprojection pipeline
 -----------------------
@@ -267,7 +273,8 @@ the clock. The outline is recomputed from each synthesis until RTL freeze and th
 4u x 3u whose core, inset by the margins, holds synthesized cell area, scan swap area and macro area at 52%, and
 rounds the core up to whole site pairs and rows (``make outline`` prints it for the current synthesis).
 Release 2.1's RTL freeze (``a432551``) fixed it at 2,430.72 x 1,825.74 um (4.438 mm2), with a core of 2,410.56 x
-1,803.06 um and a starting utilization of 0.5190. Release 2.0's, fixed at its own freeze (``732ea63``), was
+1,803.06 um and a starting utilization of 0.5190. Release 2.2's synthesis (``c1f443a``) gives the same outline by
+the same rule, also at 0.5190. Release 2.0's, fixed at its own freeze (``732ea63``), was
 2,398.08 x 1,799.28 um (4.315 mm2), and its synthesis would start at 0.5340 there. Release 1.x's outline, fixed at its own RTL freeze (``c70a6f9``),
 was 2,367.36 x 1,776.60 um (4.206 mm2), and at 12 stages it would have started at 0.5333. The pair positions and
 pin spans below are derived for the first outline. The built ones follow from the fixed outline by the same rules,
