@@ -5,9 +5,9 @@ Integration
 instance is a flat layout with eight SRAM macros, signal pins on Metal3 and Metal4 at the outline, and its supply
 on TopMetal1 straps that the chip's TopMetal2 grid joins from above. This chapter gives what the top level needs
 to place, connect, time and check the block. Unless a figure names another run, it comes from ``make signoff``
-at ``830f4ed`` (run record *Release 2.1*), the released database, and its views. Release 2.1 is built at 12
-CORDIC stages with a deeper output slice in a larger outline than release 2.0, so every position, clock and power
-figure below is its own.
+at ``67fee1d`` (run record *Release 2.2*), the released database, and its views. Release 2.2 keeps release 2.1's
+outline, pins and power grid, which follow from the same outline by the same scripts, and its clock, timing and
+power figures are its own.
 
 Views
 -----
@@ -78,9 +78,9 @@ every data input, read the input hold of ``m_axis_tready`` 0.053 ns lower at the
 at the fast corner than the block without a driver (design review R29). An input arc of the models therefore
 starts at the pin with an ideal transition, and the arcs are single values, not tables of transition: the top adds
 its own driver and wire, and a slower edge at the pin than an ideal one slows the block's port buffer a little,
-which costs setup and helps hold. The views of release 2.1 were written so at ``830f4ed``. Both damaged copies
-failed, and every model agreed with the routed block, 174 figures in all: every input setup and hold figure to
-the printed 0.0001 ns and the clock-to-output delays to 0.0013 ns. A top level should keep some setup margin on the block's
+which costs setup and helps hold. The views of release 2.2 were written so at ``a23c89f``, in the clean run. Both
+damaged copies failed, and every model agreed with the routed block, 174 figures in all: every input setup and
+hold figure to the printed 0.0001 ns and the clock-to-output delays to 0.0013 ns. A top level should keep some setup margin on the block's
 inputs for the transition that its drivers give.
 
 Some figures rest on typical-only or abstract SRAM models and are estimates.
@@ -91,10 +91,10 @@ Some figures rest on typical-only or abstract SRAM models and are estimates.
 
    * - figure
      - model it rests on
-   * - power, 116.8 mW (estimate)
+   * - power, 116.6 mW (estimate)
      - the typical corner alone, activity of the bench run ``test=workload`` simulated without cell delays (no
        glitch power), and the SRAM power of the kit's typical SRAM Liberty (42.8 mW of the total)
-   * - static IR drop, 0.13% on ``VDD`` and 0.18% on ``VSS`` (estimate)
+   * - static IR drop, 0.15% on ``VDD`` and 0.13% on ``VSS`` (estimate)
      - the power above, with each SRAM's current at its Metal4 supply pins, since the abstract SRAM view has no
        internal grid
    * - clock slew limit of 150 ps
@@ -115,7 +115,7 @@ is 4,347 Metal3 tracks of 0.42 um, with track offset 0 on every signal layer, so
 chip's Metal4 and Metal3 track grid has every pin on a track in each orientation allowed below.
 
 Pins are placed by interface. Positions are pin centres, read from the abstract of ``make signoff`` at
-``830f4ed``. Each pin is a 0.20 x 0.72 um
+``67fee1d``, and are those of release 2.1. Each pin is a 0.20 x 0.72 um
 rectangle on Metal4 at the north and south edges, and 0.72 x 0.20 um on Metal3 at the west and east edges, touching
 the outline. The position of every pin is in ``bpp.lef``.
 
@@ -208,7 +208,7 @@ has a tree of its own.
 The stream neighbours run on ``core_clk`` and exchange data with the block synchronously, so their interface
 registers must be clocked at the block's insertion delay. The port budgets count from the mean clock arrival over
 the clock's registers (the mean column), so the clock at the neighbours' interface registers must arrive later than
-the clock at the block's ``clk`` pin by that mean, at every corner. The port registers lay within 0.088 ns of that
+the clock at the block's ``clk`` pin by that mean, at every corner. The port registers lay within 0.074 ns of that
 mean at the slow corner (limit 0.5 ns). The insertion delay to every flop and
 SRAM clock pin is capped at 2.7 ns at the slow corner with OCV (``make clock-check``), and the neighbours' designs
 assume that cap. The skew with the OCV spread is limited to 0.6 ns. Both limits are met in this run, as the table
@@ -216,7 +216,7 @@ shows.
 
 The table is the one place for these figures, which change with every routed build. Delays are in ns from the clock
 port to the clock pins of the flops and SRAM macros, on parasitics extracted from the routed database of
-``make signoff`` at ``830f4ed``, with a ``sg13g2_buf_4`` driving the port. Least is the earliest arrival of the
+``make signoff`` at ``67fee1d``, with a ``sg13g2_buf_4`` driving the port. Least is the earliest arrival of the
 early analysis and greatest the latest of the late analysis. With OCV means the SDC's 5% derate. Skew is the
 greatest less the least with OCV. The slow and fast rows with OCV are the ``final_clock_*.txt`` reports of that run
 (``flow/report_cts.tcl``). The typical rows, and every figure without OCV, are from ``make clock-figures``, the
@@ -239,65 +239,65 @@ driver on the clock port and no OCV. The models of ``shift`` give the same clock
      - Liberty
    * - ``core_clk``
      - slow
-     - 1.835
-     - 2.265
-     - 0.430
-     - 1.932
-     - 2.157
-     - @ARR_core_slow@
-     - 1.837 to 2.057
+     - 1.831
+     - 2.307
+     - 0.476
+     - 1.927
+     - 2.197
+     - 2.111
+     - 1.832 to 2.097
 
    * - ``core_clk``
      - typical
-     - 1.193
-     - 1.493
-     - 0.300
-     - 1.255
-     - 1.422
-     - @ARR_core_typ@
-     - 1.198 to 1.361
+     - 1.189
+     - 1.507
+     - 0.318
+     - 1.253
+     - 1.436
+     - 1.361
+     - 1.195 to 1.374
 
    * - ``core_clk``
      - fast
-     - 0.839
-     - 1.076
-     - 0.237
-     - 0.883
-     - 1.025
-     - @ARR_core_fast@
-     - 0.849 to 0.988
+     - 0.835
+     - 1.087
+     - 0.252
+     - 0.878
+     - 1.035
+     - 0.948
+     - 0.844 to 0.998
 
    * - ``fabric_clk``
      - slow
-     - 0.550
-     - 0.725
-     - 0.175
-     - 0.578
-     - 0.690
-     - @ARR_fab_slow@
-     - 0.440 to 0.543
+     - 0.582
+     - 0.769
+     - 0.187
+     - 0.612
+     - 0.732
+     - 0.706
+     - 0.446 to 0.557
 
    * - ``fabric_clk``
      - typical
-     - 0.355
-     - 0.473
-     - 0.118
-     - 0.373
-     - 0.450
-     - @ARR_fab_typ@
-     - 0.288 to 0.358
+     - 0.375
+     - 0.504
+     - 0.129
+     - 0.395
+     - 0.480
+     - 0.451
+     - 0.291 to 0.370
 
    * - ``fabric_clk``
      - fast
-     - 0.244
-     - 0.326
-     - 0.082
      - 0.256
-     - 0.310
-     - @ARR_fab_fast@
-     - 0.204 to 0.253
+     - 0.347
+     - 0.091
+     - 0.270
+     - 0.331
+     - 0.304
+     - 0.207 to 0.264
 
-The Liberty figures lie below those without OCV, by up to 0.10 ns on ``core_clk`` and 0.15 ns on ``fabric_clk`` at
+The Liberty figures lie below those without OCV, by up to 0.10 ns on ``core_clk`` and 0.18 ns on ``fabric_clk`` at
 the slow corner, because the model has no driver on any port. A chip that drives ``clk`` more weakly than a
 ``sg13g2_buf_4`` into 20 fF adds the difference to every figure.
 
@@ -393,10 +393,11 @@ Setup uncertainty is 3% of the period (0.255 ns on ``core_clk``, 0.6 ns on ``fab
 hold uncertainty 0.05 ns. ``m_axis_tready`` has no pin register, because it drives the load enable of the output
 skid buffer. ``hresetn`` is released synchronously to ``hclk`` and takes the AHB-Lite input budget, with recovery
 and removal timed to its registers. The sign-off of this run met setup and hold at every port, mode and corner.
-Among the paths that its timing reports list, the closest at a port are the input hold of ``ahb_hwrite``
-(+0.140 ns, fast, both modes), the output hold of ``ahb_hresp`` (+0.142 ns, fast, both modes) and the input setup
-of ``m_axis_tready`` into the slice's write pointer (+3.216 ns, fast, ``func``). The reports list the worst paths
-of each group, so output setup at the slow corner, which lies behind register paths, was not read.
+Over every timed endpoint of its reports (``sta.tsv`` of each mode and corner), the closest at a port are the
+input setup of ``m_axis_tready`` into the enable of a slice entry's clock gate (+0.218 ns, slow, ``func``, the
+block's worst setup path), the input hold of ``s_axis_tdata[57]`` (+0.122 ns, fast, both modes), the output hold
+of ``ahb_hrdata[7]`` (+0.140 ns, fast, both modes) and the output setup of ``m_axis_tvalid`` (+2.476 ns, slow,
+``func``).
 
 Power grid
 ----------
@@ -419,12 +420,12 @@ grid to the crossings comes on top of it.
 ============ ============ ======== ===================================================================
 rail         drop         limit    worst point
 ============ ============ ======== ===================================================================
-``VDD``      0.13% 1.6 mV 3%       ``clkbuf_1_0_0_clock_tap_tile0_channel_net_regs``, (1,951.44,
-                                   1,564.41)
-``VSS``      0.18% 2.1 mV 3%       ``hold14767``, (2,407.88, 276.15)
+``VDD``      0.15% 1.9 mV 3%       ``clkbuf_2_1_0_clock_tap_south_east_column_net_regs``, (1,540.56,
+                                   325.59)
+``VSS``      0.13% 1.6 mV 3%       ``clkbuf_regs_8_``, (1,977.36, 267.99)
 ============ ============ ======== ===================================================================
 
-The load is the 116.8 mW of the bench run ``test=workload`` (483 us simulated) in ``func`` at the typical corner,
+The load is the 116.6 mW of the bench run ``test=workload`` (483 us simulated) in ``func`` at the typical corner,
 so both figures are estimates (see *Views*).
 The figures hold only for the crossings given above. If the chip's straps lie elsewhere, the feed points must be
 written again with the chip's pitch and offset and the IR check run again. As an estimate, the drop along a strap
@@ -467,7 +468,7 @@ Test mode and scan chains
 scan outputs, which are held low while it is 0. ``scan_en`` is 1 during shift and opens every clock gate. Neither
 has a pin register. The tester drives ``clk`` and ``hclk`` at 50 ns (20 MHz) in shift.
 
-Every flop is a scan flop (``sg13g2_sdfrbpq_*``), 8,802 in eight chains from ``scan_in[i]`` to ``scan_out[i]``.
+Every flop is a scan flop (``sg13g2_sdfrbpq_*``), 8,801 in eight chains from ``scan_in[i]`` to ``scan_out[i]``.
 No chain mixes the two clocks, and no chain ends on the first stage of a synchronizer. The ``hclk`` registers
 always form chain 2, so ``scan_in[2]`` and ``scan_out[2]`` are timed on ``fabric_clk`` in ``shift``, and the other
 chains take the remaining ports from west to east. The chains are stitched after global placement, by location, so
@@ -485,13 +486,13 @@ their order changes with every placement and the tester's patterns must come fro
    * - 2
      - ``hclk``
      - 86
-     - ``make signoff`` at ``830f4ed``
+     - ``make signoff`` at ``67fee1d``
    * - 0, 1 and 3 to 7
      - ``clk``
-     - 1,245 or 1,246
-     - ``make signoff`` at ``830f4ed``
+     - 1,245 each
+     - ``make signoff`` at ``67fee1d``
 
-A load of the longest chain takes 1,246 shift cycles, 62.3 us at 20 MHz. ``make scan-sim`` shifted every chain of
+A load of the longest chain takes 1,245 shift cycles, 62.25 us at 20 MHz. ``make scan-sim`` shifted every chain of
 the final netlist of this run with a capture pulse between two loads and found no mismatch. Only shift is timed.
 Capture, with ``scan_en`` at 0 and ``test_mode`` at 1, has no SDC of its own. Each scan port has a
 ``sg13g2_dlygate4sd3_1`` delay cell behind its port buffer, so that the paths from and to the scan ports meet hold
@@ -520,24 +521,24 @@ Antennas and density
 
 The block's flow repairs antennas with ``sg13g2_antennanp`` diodes at global routing and again in the ECO, which
 checks the antennas of its own routes, places a diode beside each gate over the ratio, legalizes it with every
-other cell locked and routes the diode's net and its neighbours' nets again. The final database of release 2.1
-holds 112 diodes: 91 from global routing, 14 from the first ECO round (11 and then 3 in its two antenna passes), 4
-from the second (2 and 2), and 3 from the antenna stage below. The sign-off's antenna check found no net over the kit's
+other cell locked and routes the diode's net and its neighbours' nets again. The final database of release 2.2
+holds 124 diodes: 106 from global routing, 17 from the first ECO round and 1 from the second, each in its first
+antenna pass, and none from the two antenna stages below. The sign-off's antenna check found no net over the kit's
 antenna rules.
 
 The router's antenna checker, which the flow and the sign-off use, leaves out the metal inside a macro between its
 pin and its gates. The SRAM LEFs give it as each input pin's own cumulative ratio (``ANTENNAMAXAREACAR``, 3.2 to
 82.4). A stage after the ECO (``flow/macro_antenna_eco.tcl``) adds that ratio to the checker's figures for every SRAM
-input pin and places a diode against each pin that comes within 2% of the rule. In release 2.1 it placed two, at
-``A_ADDR[8]`` of ``u_seg0_odd`` (203.1 of 200) and ``A_DIN[7]`` of ``u_seg1_odd`` (200.6), and its second pass
-found no pin within 2%. Release 2.0's stage placed one, at ``A_ADDR[4]`` of ``u_seg1_odd`` (198.5 of 200).
+input pin and places a diode against each pin that comes within 2% of the rule. In release 2.2 it found no pin
+within 2%. Release 2.1's stage placed two, at ``A_ADDR[8]`` of ``u_seg0_odd`` (203.1 of 200) and ``A_DIN[7]`` of
+``u_seg1_odd`` (200.6).
 
 The same stage takes every net that the checker still finds over the ratio at a gate, because the ECO's last
 antenna pass routes nets again with no check after it. Such a net gets its diode under the middle of its longest
-segment on the failing layer, so that the router joins the diode to that segment. In release 2.1 one net,
-``net9889`` into ``u_ingest.entry_word[106]`` and ``[41]`` and the ``A_DIN[9]`` pins of the seg1 pair, came out of
-the ECO at 210.3 of 200 on Metal2, with a 470 um Metal2 run that reached the two flops while its driver and four
-diodes joined it only through Metal3. The diode under that run cleared it in one pass.
+segment on the failing layer, so that the router joins the diode to that segment. In release 2.1 one net came out
+of the ECO at 210.3 of 200 on Metal2, with a 470 um Metal2 run that reached two flops while its driver and four
+diodes joined it only through Metal3, and the diode under that run cleared it in one pass. In release 2.2 no net
+came out of the ECO over the ratio.
 
 ``make antenna-strict`` runs the kit's antenna deck on the hand-off GDS with each layer's ratio taken on the metal
 joined up to that layer, so that a diode or a driver that the net reaches only through a higher metal does not
@@ -545,20 +546,21 @@ protect the gate, and the SRAMs' own metal counts. On release 1.3's GDS it finds
 drives ``A_MEN`` and ``A_WEN`` of ``u_seg0_even``, at 203.0 and 208.9 against 200. The checker gives 186.7 and
 193.3 at these pins, and the pins' own ratios of 16.0 and 15.3 make up the difference to within 0.4. No other
 SRAM input pin of release 1.3 comes within 10% of the rule by that sum. The kit's deck as shipped passes the net.
-On release 2.0's GDS the stricter deck found no violation. On release 2.1's it finds 20, at two gates, on Metal3
-and every layer above: the ``D`` input of ``u_interp0.even_capture[3]``, on the net from ``u_seg0_even``'s read
-data, and an input of the clock gate ``u_regs.g_coef[31].u_gate.u_cell_leaf2``. The sign-off's antenna check
-and the kit's deck pass both. Their ratios under the stricter rule were not read, and the chip should check these
-two gates on the merged layout. The deck fails with 184 violations on a copy without the diodes (``make
+On release 2.1's GDS it found 20 violations at two gates, on Metal3 and every layer above, that the sign-off's
+check and the kit's deck pass: the ``D`` input of a capture flop on the net from an SRAM's read data, and an input
+of a clock gate. The flow therefore runs the stricter deck itself, in a stage after the fanout stage
+(``strict-antenna``), on a GDS of that stage's database, and places a diode against each cell that holds a flagged
+gate, on each of its input nets. On release 2.2 the stage's deck flagged no gate, and ``make antenna-strict``
+passes the hand-off GDS with no violation. The deck fails on a copy without the diodes (``make
 antenna-strict-fails``).
 
 The block's abstract LEF gives each signal pin the antenna areas of the cell pins on its net inside the block,
 so that the chip's router can protect a net that enters or leaves the block: ``ANTENNAGATEAREA`` on every pin
 that reaches a gate and ``ANTENNADIFFAREA`` on every pin that reaches a driver or a diode, in um2, summed over the
 cells' LEF figures. ``make handoff`` writes them from the final database and lists them in ``bpp_antenna.txt``.
-In release 2.1, 133 of the 141 inputs take a gate area: 0.3146 um2 where the pin drives its ``sg13g2_buf_4`` port
-buffer (33 pins), 0.1092 um2 where hold repair put a ``sg13g2_dlygate4sd3_1`` ahead of the port buffer (98 pins:
-``ahb_hwdata``, ``hresetn``, 63 of the ``s_axis_tdata`` pins, ``s_axis_tuser`` and ``s_axis_tlast``), 1.4508
+In release 2.2, 133 of the 141 inputs take a gate area: 0.3146 um2 where the pin drives its ``sg13g2_buf_4`` port
+buffer (41 pins), 0.1092 um2 where hold repair put a ``sg13g2_dlygate4sd3_1`` ahead of the port buffer (90 pins:
+``ahb_hwdata``, ``hresetn``, 55 of the ``s_axis_tdata`` pins, ``s_axis_tuser`` and ``s_axis_tlast``), 1.4508
 um2 on ``clk`` and 2.9016 um2 on ``hclk``. The eight
 unread AHB-Lite inputs take none. Every one of the 78 outputs takes 1.4136 um2 of diffusion, the output of its
 port buffer. The block's own metal between the pin and those cells is not counted, so the chip's check of such a

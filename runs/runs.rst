@@ -237,6 +237,26 @@ uncertainty, placement parasitics and ideal clocks, except in the routed row. Ar
      - 0 (router), DRC pass
      - 1,291,947
      - *Release 2.1*
+   * - release 2.2 placement, ready and STATUS mends (``flow/report_place.tcl`` on the clean run's database)
+     - ``c1f443a``
+     - detailed placement
+     - +0.277
+     - 0.0
+     - -0.365
+     - not routed
+     - not routed
+     - 1,096,596
+     - *Release 2.2*
+   * - release 2.2, flow from an empty build folder with the stricter antenna stage, then ``make signoff``
+     - ``a23c89f``, ``67fee1d``
+     - GDS, views, whole sign-off
+     - +0.218 (sign-off, all corners)
+     - 0.0
+     - +0.104 (fast)
+     - 0
+     - 0 (router), DRC pass
+     - 1,289,519
+     - *Release 2.2*
 
 The first three rows were run in a working tree whose flow scripts were ahead of the named commit. The fourth row
 was run by the test command on a clean clone of ``89da436`` and repeated exactly on ``2de345d``. The last row
