@@ -208,8 +208,8 @@ The walker takes pings in arrival order and walks each in serpentine order: row 
 per ``clk`` cycle. A pixel takes one slot, an empty row of the footprint takes one empty slot, and the first
 pixel of a row follows the last pixel of the previous row in the next slot. A ping's first slot, a pixel or an
 empty row, follows the previous ping's last slot when the ping has been received by then, that is, when its last
-sample beat was taken six or more cycles before that slot (back-to-back pings). Otherwise its first slot comes
-six or seven cycles after that beat.
+sample beat was taken five or more cycles before that slot (back-to-back pings). Otherwise its first slot comes
+five cycles after that beat.
 
 The walker generates footprint rows one row ahead of the walk and takes the next ping as soon as it has generated
 every row of the ping before. For a ping of two or more rows that is in the slot before its second-to-last row
@@ -228,8 +228,8 @@ Bubble rule
 Every update reads its pixel three slots before it writes the pixel back, except an update whose pixel was also
 issued one, two or three slots earlier, which takes the newest of those values and skips the read. Each bank is
 single-ported. The walker therefore holds a pixel for one slot (a bubble) exactly when the pixel needs a read
-and the slot three before holds an update of the same bank. A bubble is an empty slot, counted in
-``BUBBLE_CYCLES``. Every slot holding a pixel is counted in ``UPDATE_CYCLES``.
+and the slot three before holds an update of the same bank. A bubble is an empty slot. Every slot holding a
+pixel is counted in ``UPDATE_CYCLES``, and every bubble in ``BUBBLE_CYCLES``, in the cycle after the slot.
 
 Range
 ~~~~~
